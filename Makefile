@@ -114,7 +114,7 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/1_synth.sha
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.sha
 	@echo "floorplan: $(DESIGN)"
 	@rm -f $@
-	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_floorplan.log | (grep --line-buffered -E '(ERROR|^Error|^macros:|IFP-010|TAP-000|PPL-0002|RSZ-0026|Design area)' || true)
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_floorplan.log | (grep --line-buffered -E '(ERROR|^Error|^macros:|^pins:|IFP-010|TAP-000|PPL-0002|RSZ-0026|Design area)' || true)
 	@test -s $@
 
 $(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/3_scan.sha
@@ -189,7 +189,7 @@ $(BUILD_DIR)/views/zircon_dpd.lef: $(BUILD_DIR)/views.sha
 	@echo "views: $(DESIGN)"
 	@rm -rf $(BUILD_DIR)/views
 	$(MAKE) check_hold_repair || echo "views: the hold report records a miss"
-	for step in ss tt ff shift func; do \
+	for step in ss tt ff shift func paths_func_ss paths_func_tt paths_func_ff paths_shift_ss paths_shift_tt paths_shift_ff; do \
 	  VIEW_STEP=$$step $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_$$step.log | (grep --line-buffered -E '(ERROR|^Error|^views:)' || true); \
 	done
 	@test -s $@ && ls $(BUILD_DIR)/views
@@ -199,11 +199,13 @@ $(BUILD_DIR)/views/zircon_dpd.lef: $(BUILD_DIR)/views.sha
 # them run even after a failure, and the target fails if any did.
 CHECK_TARGETS = $(shell sed -n 's/^\(check_[a-z0-9_]*\):.*/\1/p' Makefile)
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed.
+SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(BUILD_DIR)
 	$(MAKE) views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
 	for target in $(CHECK_TARGETS); do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \

@@ -45,6 +45,72 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $swapped clock muxes and gates swapped to SLVT"
 
+# Clone the clock gates that drive many registers
+# The tree builder delays the whole register tree to meet the latest gated branch. The four lane gates drive
+# 523 registers each over up to 110 x 80 um and the copy gate 235, and their branches set that delay: in run
+# 006 the register tree waited 113 ps behind the gated branches and core_clk reached 382 ps at SS (run 007).
+# A gate with more registers than the limit is split by halving its registers along the longer side of their
+# box until each group is within the limit, and each group gets its own copy of the gate at its centre, with
+# the same clock, enable and test inputs.
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_sinks [lrange $sorted $half end] $limit]]
+}
+set cloned_gates 0
+set gate_copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gclk [[$inst findITerm GCLK] getNet]
+  if {$gclk eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$gclk getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $sinks] <= $gate_clone_max_sinks} continue
+  set groups [split_sinks $sinks $gate_clone_max_sinks]
+  set copy 0
+  foreach group $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    if {$copy == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy$copy]
+      set net [odb::dbNet_create $block [$gclk getName]_copy$copy]
+      foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {$name eq "GCLK"} {
+          [$gate findITerm GCLK] connect $net
+        } elseif {[$iterm getNet] ne "NULL"} {
+          [$gate findITerm $name] connect [$iterm getNet]
+        }
+      }
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr gate_copies
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr copy
+  }
+  puts "cts: [$inst getName] split into [llength $groups] gates for [llength $sinks] registers"
+  incr cloned_gates
+}
+puts "cts: $cloned_gates clock gates split, $gate_copies copies added"
+
 # Move each clock mux to the foot of its pin
 # The port then drives a short wire, and the tree's root buffer drives the way to the registers.
 set macro_boxes {}
@@ -233,7 +299,9 @@ puts "cts: $balanced_gates gated branches balanced, $delay_buffers delay buffers
 # Tap each SRAM gate on its input registers' branch
 # The gate goes first on the leaf net of its wrapper's first input register. Each net further up that branch
 # adds the arrival difference between the two nets' drivers to the lead, and the net whose estimate comes
-# nearest the target without falling 5 ps short of it is taken.
+# nearest the target without falling 5 ps short of it is taken. Only nets above the branch's highest clock
+# gate are taken: below it the SRAM clock would depend on that gate's enable, which a short lead allowed in
+# 12 of 16 wrappers (run 007, trial C).
 foreach entry $sram_gates {
   lassign $entry macro gate original
   set wrapper [string range [$macro getName] 0 [expr {[string last / [$macro getName]] - 1}]]
@@ -250,21 +318,37 @@ foreach entry $sram_gates {
     }
   }
   set branch [nets_above [[$first_register findITerm CLK] getNet]]
+  set ungated_from 0
+  for {set index 0} {$index < [llength $branch]} {incr index} {
+    set driver [net_driver [lindex $branch $index]]
+    if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set ungated_from [expr {$index + 1}]
+    }
+  }
+  if {$ungated_from >= [llength $branch]} {
+    error "cts: no ungated net above the input registers of $wrapper"
+  }
   set pin_box [[$macro findITerm clk] getBBox]
   $gate setLocation [$pin_box xMin] [$pin_box yMin]
   $gate setPlacementStatus PLACED
   [$gate findITerm CLK] connect [lindex $branch 0]
   set lead [expr {$first_time - [core_latency [sta::find_pin [$macro getName]/clk] $sram_lead_corner]}]
-  set chosen [lindex $branch 0]
+  set chosen ""
   set chosen_lead $lead
+  if {$ungated_from == 0} {
+    set chosen [lindex $branch 0]
+  }
   set below [net_driver [lindex $branch 0]]
+  set index 0
   foreach net [lrange $branch 1 end] {
+    incr index
     set above [net_driver $net]
     set lower_time [core_latency [sta::find_pin [[$below getInst] getName]/[[$below getMTerm] getName]] $sram_lead_corner]
     set upper_time [core_latency [sta::find_pin [[$above getInst] getName]/[[$above getMTerm] getName]] $sram_lead_corner]
     set lead [expr {$lead + $lower_time - $upper_time}]
     set below $above
-    if {$chosen_lead < $sram_lead_ps - 5.0 || ($lead >= $sram_lead_ps - 5.0 && abs($lead - $sram_lead_ps) < abs($chosen_lead - $sram_lead_ps))} {
+    if {$index < $ungated_from} continue
+    if {$chosen eq "" || $chosen_lead < $sram_lead_ps - 5.0 || ($lead >= $sram_lead_ps - 5.0 && abs($lead - $sram_lead_ps) < abs($chosen_lead - $sram_lead_ps))} {
       set chosen $net
       set chosen_lead $lead
     }

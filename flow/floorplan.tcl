@@ -25,9 +25,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 repair_tie_fanout -separation 2 [get_lib_pins [lindex $tie_low_cell 0]/[lindex $tie_low_cell 1]]
 repair_tie_fanout -separation 2 [get_lib_pins [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]]
 
-# Macros and pins
+# Macros
 source flow/macros.tcl
-source flow/pins.tcl
 
 # Keep-out for the receiver's sampling PLL
 # Cells, signal wires and supply wires are all kept out, so the obstruction covers every routing layer.
@@ -72,8 +71,9 @@ foreach row [$block getRows] {
 set tap_cell TAPCELL_ASAP7_75t_[string map {VT {}} [lindex $vt_list 0]]
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
 
-# Power grid
+# Power grid, then the pins on tracks clear of its straps
 source flow/power.tcl
+source flow/pins.tcl
 
 # Save the stage
 report_design_area

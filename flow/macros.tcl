@@ -64,7 +64,8 @@ place_pair_row $north_row $north_row_x [expr {$die_height - $north_height}]
 set first [dict get $macro_table [lindex $east_column 0] [lindex $east_column 1]]
 set column_width [ord::dbu_to_microns [[$first getMaster] getWidth]]
 set bank_height [ord::dbu_to_microns [[$first getMaster] getHeight]]
-set column_height [expr {$bank_height * [llength $east_column] / 2}]
+set bank_count [expr {[llength $east_column] / 2}]
+set column_height [expr {$bank_height * $bank_count + $east_column_gap * ($bank_count - 1)}]
 set x [expr {$die_width - $column_width}]
 set y [snap_up [expr {($die_height - $column_height) / 2}] 2.16]
 set jacobian_bottom $y
@@ -73,7 +74,7 @@ foreach {group index} $east_column {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
   $inst setPlacementStatus FIRM
   puts "macros: [$inst getName] at $x $y R0"
-  set y [expr {$y + $bank_height}]
+  set y [expr {$y + $bank_height + $east_column_gap}]
   incr placed_count
 }
 

@@ -7,11 +7,30 @@ file mkdir $view_dir
 
 # Load one corner only
 # With several corners loaded, every view gets the slow corner's clock-to-output, which hides hold at the top.
-set corner [expr {$step in $corners_all ? $step : $corner_setup}]
+# A step paths_MODE_CORNER reports the worst setup and hold paths of one mode at one corner.
+set path_mode ""
+if {[regexp {^paths_([a-z]+)_([a-z]+)$} $step -> path_mode path_corner]} {
+  set corner $path_corner
+} else {
+  set corner [expr {$step in $corners_all ? $step : $corner_setup}]
+}
 load_libraries [list $corner]
 read_db $build_dir/final.odb
 read_spef $build_dir/final.spef
 set ::clock_tree_built 1
+
+# Report the worst setup and hold paths of one mode at one corner
+if {$path_mode ne ""} {
+  read_sdc constraints/$path_mode.sdc
+  set report $report_dir/paths_${path_mode}_$corner.txt
+  set channel [open $report w]
+  puts $channel "# Worst setup and hold paths of mode $path_mode at $corner, from final.odb with final.spef (flow/views.tcl)"
+  close $channel
+  report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $report
+  report_checks -path_delay min -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $report
+  puts "views: $report"
+  exit
+}
 
 # Write the timing view of one corner
 # write_timing_model counts the clock port's driving cell into every arc, so the view is written from a copy

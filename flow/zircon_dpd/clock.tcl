@@ -24,12 +24,17 @@ set clock_cell_flavour SL
 # about 15 ps at SS, so 6 ps keeps each branch within about half a step.
 set gate_balance_tolerance_ps 6.0
 
+# Clock gate copies
+# A gate with more registers than this is split into copies, each for a compact group of its registers.
+set gate_clone_max_sinks 140
+
 # SRAM clock lead
 # Each SRAM gate is taken off the tree before it is built and then tapped where the SRAM clock pin leads the
 # wrapper's input registers at FF. The lead is made of buffer stages and grows about 1.6 times at SS, where it
-# counts against the 80 ps skew, so 30 ps is aimed at instead of 40 and hold repair covers the rest.
+# counts against the 80 ps skew. A 30 ps aim put the SRAM pins 50 ps ahead of their registers at SS and gave
+# core_clk 103 ps of skew (run 006); 12 ps gave 88.5 ps (run 007, trial C). Hold repair covers the SRAM inputs.
 set sram_lead_corner ff
-set sram_lead_ps 30.0
+set sram_lead_ps 12.0
 
 # Register clock balance
 # The axi_clk tree is much shallower than the core_clk tree, so a buffer chain at its root makes up the

@@ -17,6 +17,9 @@ set north_row_x 0.0
 set south_row {record 0 record 1 record 2 record 3 twiddle 0 twiddle 1}
 set north_row {record 4 record 5 record 6 record 7 twiddle 2 twiddle 3}
 set east_column {jacobian 0 jacobian 1 jacobian 2 jacobian 3}
+# The column's banks are set 2.16 um apart (8 rows, 45 M4 tracks). Abutted, the read-data pin at a bank's
+# lower corner had no room for its M4 wire beside the bank below (run 006, three spacing markers).
+set east_column_gap 2.16
 
 # Macro groups: master and the name pattern that gives each instance its index
 # Brackets of generate blocks may come escaped in instance names.
