@@ -91,6 +91,9 @@ puts "eco: [dict size $touched] nets to route again"
 # Route the touched nets
 global_route -end_incremental -congestion_report_file $report_dir/9_eco_congestion.rpt
 if {[dict size $touched] > 0} {
+  # The router walks the whole design even for a few nets (run 006: 5 minutes for a tenth of its first pass on
+  # 6 threads), so it takes the 14 threads of the routing stage, fixed for the same reason.
+  set_thread_count 14
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-M6
   detailed_route -output_drc $report_dir/9_eco_drc.rpt -verbose 1
   puts "eco: [detailed_route_num_drvs] violations after detailed routing"
