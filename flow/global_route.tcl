@@ -50,7 +50,10 @@ report_stage 7_groute_first
 # Repair with the routed wires
 repair_design
 repair_timing -setup -repair_tns 100 -max_utilization 85
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 15 -max_utilization 85} message]} {
+# Hold is repaired with 12 ps of margin. Run 006 lost 7.3 ps of FF hold from global route (+3.2 ps with a
+# 5 ps margin) to the extracted routed design (-4.1 ps), and mending that on the routed design re-runs the
+# detailed router over the whole block (about 22 GB and 50 minutes for its first pass on 6 threads).
+if {[catch {repair_timing -hold -hold_margin 12 -max_buffer_percent 15 -max_utilization 85} message]} {
   puts "groute: hold repair stopped: $message"
 }
 global_route -start_incremental
