@@ -9,8 +9,16 @@ load_libraries $corners_all
 read_db $build_dir/9_eco.odb
 
 # Fill every row
-# Fill goes in after routing, and the taps stay where the floorplan put them.
-set fill_cells [lmap base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {string cat $base _ASAP7_75t_L}]
+# Fill goes in after routing, and the taps stay where the floorplan put them. The filler placer fills beside
+# each threshold flavour with cells of that flavour, so every flavour in use gets its own fill cells (with LVT
+# fill alone it stopped on DPL-0050, no fillers for RVT).
+set fill_cells {}
+foreach vt $vt_list {
+  set tag [string map {VT {}} $vt]
+  foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${base}_ASAP7_75t_$tag
+  }
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
