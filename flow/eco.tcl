@@ -46,8 +46,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair setup, then hold with a margin for the rerouted wires
+# Repair slew and capacitance on the routed wires
+# The sign-off timing of run 006's routed design found 37 pins over the 320 ps slew limit at SS, most of
+# them on the test_mode net, which reaches every clock mux and reset synchronizer bypass across the die.
+# As at global route, its case analysis is lifted while repair buffers it.
 global_route -start_incremental
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -verbose
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after repair_design"
+report_check_types -max_slew -max_capacitance -violators > $report_dir/9_eco_electrical.txt
+set_case_analysis 0 [get_ports test_mode]
+
+# Repair setup, then hold with a margin for the rerouted wires
 if {$failing > 0} {
   repair_timing -setup -repair_tns 100 -max_utilization 85 -verbose
   if {[catch {repair_timing -hold -hold_margin 3 -max_buffer_percent 5 -max_utilization 85 -verbose} message]} {
