@@ -50,10 +50,16 @@ foreach inst [$block getInsts] {
 # The sign-off timing of run 006's routed design found 37 pins over the 320 ps slew limit at SS, most of
 # them on the test_mode net, which reaches every clock mux and reset synchronizer bypass across the die.
 # As at global route, its case analysis is lifted while repair buffers it.
+# It is switched off: in run 008 it buffered 10 nets with 20 cells, and routing the 30 touched nets again took
+# the detailed router over the whole block at 25 to 33 minutes a pass, with 231 markers left after its first
+# pass. It comes back once the ECO route is confined to the touched nets.
+set eco_repair_design 0
 global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -verbose
-puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after repair_design"
+if {$eco_repair_design} {
+  repair_design -slew_margin 10 -verbose
+}
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations with test_mode free"
 report_check_types -max_slew -max_capacitance -violators > $report_dir/9_eco_electrical.txt
 set_case_analysis 0 [get_ports test_mode]
 

@@ -108,3 +108,13 @@ measures the figure was not reached. Area is the standard-cell and macro area th
      - -
      - -
      - run007_clock_tree_trials.rst
+   * - 008
+     - commit 97e0174; flow of commit 80de7d2, from a clean clone
+     - detailed route, ECO, fill, GDS, views and the whole sign-off (``make signoff``)
+     - +1.1 (routed, extracted, before the ECO)
+     - 0.0
+     - +23.2 / +14.0 / +3.6 (SS / TT / FF, routed, before the ECO)
+     - 0
+     - 0 (router)
+     - 19,539 (60%) at global route
+     - run008_clean_signoff.rst
