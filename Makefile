@@ -39,7 +39,7 @@ FINAL_INPUTS := $(SESSION) flow/final.tcl flow/report.tcl flow/clock_report.tcl 
 GDS_INPUTS := flow/gds.py
 VIEWS_INPUTS := $(SESSION) flow/views.tcl scripts/check_hold_repair.tcl constraints/func.sdc constraints/shift.sdc
 
-.PHONY: all synth floorplan scan place cts repair groute route eco final gds views signoff sources size_die check_floorplan check_floorplan_fails early clean FORCE
+.PHONY: all synth floorplan scan place cts repair groute route eco final gds views signoff signoff_built sources size_die check_floorplan check_floorplan_fails early clean FORCE
 
 all: place
 
@@ -203,6 +203,10 @@ CHECK_TARGETS = $(shell sed -n 's/^\(check_[a-z0-9_]*\):.*/\1/p' Makefile)
 SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(BUILD_DIR)
+	$(MAKE) signoff_built
+
+# The same on what is built, each stage made again only where its inputs changed
+signoff_built:
 	$(MAKE) views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
