@@ -64,10 +64,10 @@ Flow (commits 183d0f5 to d0adc16):
 - Fill takes the cells of every threshold flavour in use. With LVT fill alone, ``filler_placement``
   stopped on the routed database of run 006 with ``[ERROR DPL-0050] No fillers found for RVTN.``
 
-The clean clone was made at commit 183d0f5 and brought to commit d0adc16 while its tree stage ran. The two
-later commits change only ``flow/global_route.tcl`` and ``flow/final.tcl``, which no stage before global
-route reads, and every stage is keyed on the content of its inputs, so the result is the one that a clean
-checkout of d0adc16 builds.
+The clean clone was made at commit 183d0f5 and brought to commit d0adc16 while its tree and repair stages
+ran, and to commit 80de7d2 during global route. These later commits change only ``flow/global_route.tcl``,
+``flow/final.tcl`` and ``flow/eco.tcl``, each before the stage that reads it began, and every stage is keyed
+on the content of its inputs, so the routed database is the one that a clean checkout of 80de7d2 builds.
 
 Placement to global route
 -------------------------
@@ -129,4 +129,100 @@ and buffered them with 20 cells. Two pins stay over 320 ps (``9_eco_electrical.t
     wire13783/A                           320.00  358.00  -38.00 (VIOLATED)
     u_axi_clk_mux/u_mux/B2                320.00  322.49   -2.49 (VIOLATED)
 
-The 30 nets that the new buffers touch were routed again.
+The 30 nets that the new buffers touch were then routed again, and that route walked the whole block: its
+first pass took 33 minutes and left 231 markers, and its second had reached half the block after 13 minutes
+(``9_eco.log``). The routed design already met setup and hold at every corner, and two pins would have stayed
+over the slew limit anyway, so the run was stopped there. Commit 25ebd73 switches the ECO's slew repair off
+until its route is confined to the touched nets; the stage now only reports the violators with test_mode
+free. The build was taken on from the routed database with ``make signoff_built`` (commit 263aca7), which
+makes each stage again only where its inputs changed: the ECO (with nothing to mend, so no routing), the
+final database, fill, GDS, the views, the whole ``signoff run --record`` and the project's checks. So the
+routed database comes from ``make signoff`` on the clean clone, and everything after it from the same
+build folder at commit 263aca7.
+
+Fill, GDS and views
+-------------------
+
+The final stage placed 75,431 fill cells of the three flavours, wrote the database, DEF, netlist and SPEF,
+and timed the extracted design (``final_corners.txt``, equal to ``9_eco_before.txt`` above, since the ECO
+changed nothing). KLayout wrote ``final.gds`` with 155 cells; the two SRAM masters stay empty cells, as the
+kit has no layout for them. The views stage wrote the Liberty views at SS, TT and FF (one corner per
+session), the constraints of both modes, the LEF abstract, GDS, netlist, SPEF, the hold report and the
+worst paths of each mode at each corner (``run008_worst_paths.txt``). The routed picture is
+``run008_final.png``.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/zircon_dpd.toml --record`` ran whole, before ``signoff/pending`` existed, and gave
+``SIGNOFF FAIL zircon_dpd (not signed off): 26 passed; failed: slack, electrical; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`` (``run008_signoff.txt``). The record check wrote 14 figures to
+``runs/signoff.csv``, which is that command's output and is committed as it wrote it. Against run 006's
+routed database (the same checks run as a probe), the pin and column changes cleared routing (10 markers),
+DRC (8 markers of 'M5 may not bend') and LVS (2 shorts), and the 12 ps hold margin cleared func hold at FF
+(14 endpoints).
+
+The two failed checks:
+
+- slack: hold in shift mode misses by 108.7 ps at SS (8 endpoints), 86.8 ps at TT (20) and 78.1 ps at FF
+  (138). The worst path runs from ``u_coef/read_gray[1]`` on the tx_clk tree to
+  ``u_coef/u_read_sync/first_stage[1]`` on the core_clk tree; under scan_clk the core_clk tree arrives about
+  200 ps later. Every missed endpoint is a synchronizer's first stage, on no chain. Func hold and setup
+  pass at every corner (setup +1.1 ps at SS, hold +3.6 ps at FF).
+- electrical: 32 pins over the 320 ps slew limit at SS (17 at TT, 8 at FF), worst 466.7 ps at
+  ``u_obs_clk_mux/u_mux/B2``, on the test_mode net and the reset bypasses it feeds.
+
+Both are listed in ``signoff/pending``. ``signoff run --only slack,electrical`` on the same build with that
+list gave ``OPEN`` for both.
+
+The project's checks
+--------------------
+
+``make signoff_built`` then ran every check target. On run 008:
+
+- ``check_floorplan``: all checks pass; ``check_floorplan_fails`` fails on each planted fault.
+- ``check_scan_shift``: 8 of 8 chains flushed intact through the final netlist.
+- ``check_reset_unknown``: 1,098 checks of the control outputs, none unknown.
+- ``check_hold_repair``: 7,807 hold cells, 569.1 um2, 5.93% of cell area (``run008_hold_repair.txt``)::
+
+      class                    cells   area_um2   of cells %    of hold %
+      within a domain           1016      62.01         0.65         10.9
+      core_clk to axi_clk         58       3.68         0.04          0.6
+      axi_clk to core_clk        610      39.26         0.41          6.9
+      into SRAM pins            1870     114.03         1.19         20.0
+      synchronizers                2       0.15         0.00          0.0
+      scan shift                5201     350.01         3.65         61.5
+
+- ``check_design_shares``: hold cells 5.93% of cell area, SLVT 2.58% of cells, chains of 1,210 to 1,211 flops
+  with 4 lockup latches; it reports 80.5% utilization with taps, fill and macros counted.
+- ``check_clock_tree``: fails, see below.
+
+The first run of ``check_clock_tree`` gave core_clk at SS 142.0 / 206.7 / 227.4 ps, about 80 ps below the
+flow's final report (232.1 / 288.1 / 323.6) and sign-off's mean arrival (288.1 ps). The script had annotated
+the extraction straight from ``extract_parasitics`` in a session with three corners, which left the slow
+corners without wires. It now writes the extraction to a SPEF and reads it for every corner, and on the same
+database it gives the flow's and sign-off's figures (``run008_clock_tree.txt``)::
+
+    clock     corner  sinks   min_ps  mean_ps   max_ps  skew_ps  verdict
+    core_clk  ss       8020    232.1    288.1    323.6     91.5  over
+    core_clk  tt       8020    173.4    218.2    250.9     77.5  ok
+    core_clk  ff       8020    143.8    181.1    212.2     68.3  ok
+    axi_clk   ss        437    320.9    323.5    325.7      4.8  ok
+    obs_clk   ss       1195    121.9    126.8    138.6     16.7  ok
+    tx_clk    ss         73    151.6    163.7    179.1     27.5  ok
+
+Insertion is within 350 ps in every domain at every corner. core_clk skew misses at SS (91.5 ps; the
+estimate after the tree was 69.9 ps). axi_clk's mean insertion lies 35.5 ps after core_clk's at SS and
+23.9 ps at TT, against the plan's 20 ps, and the SRAM clock pins lead their inputs by -0.2 to 25.7 ps at FF
+against the plan's 40 ps, which the flow does not aim at (see the SRAM clock lead in the tree settings). The
+three misses stand in ``signoff/pending`` under the project's own keys. The corrected script was run on the
+build by hand after ``make signoff_built`` had ended; its failing demonstration was run again with it.
+
+What follows
+------------
+
+- Hold repair in shift mode, in the flow's repair or ECO stage, for the synchronizer first stages.
+- An ECO route that touches only the changed nets, so that the ECO's slew repair can come back on.
+- core_clk skew at SS on routed wires: the tree is balanced on estimated wires and loses about 20 ps of
+  skew in routing.
+- The repair stage's own hold-class report (about 17 minutes) is superseded by ``make check_hold_repair``.

@@ -66,8 +66,17 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_flow_parasitics
 if {$routed_nets > 0} {
+  # The extraction goes through a SPEF read for every corner. Annotated straight from extract_parasitics in
+  # a session with three corners, the routed run 008 came out about 80 ps earlier at SS than sign-off's mean
+  # arrival (206.7 against 288.1 ps for core_clk), so the slow corners had been timed without the wires.
   set parasitics "extracted from $routed_nets routed nets"
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef_file [file join $build_dir checks clock_tree.spef]
+  file mkdir [file dirname $spef_file]
+  write_spef $spef_file
+  foreach corner $corners_all {
+    read_spef -corner $corner $spef_file
+  }
 } else {
   set parasitics "estimated from placement, since no net is routed"
   estimate_parasitics -placement

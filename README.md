@@ -7,60 +7,74 @@ multiply-accumulate lanes, measures how each of the 24 predistorter coefficients
 steps the coefficients down the gradient. The block is hardened once as `zircon_dpd` on ASAP7 at 1.125 GHz,
 flat, with 16 SRAM macros, and is placed four times on the chip.
 
-![Placed layout, run 005](runs/run005_place.png)
+![Routed and filled layout, run 008](runs/run008_final.png)
 
 The block is **not signed off**. The RTL is frozen at commit 97e0174 (`runs/rtl_freeze.rst`), with a die
-of 222.912 x 146.880 um. The figures below come from that RTL, the flow of the commit that names each run in
-`runs/runs.rst`, and the runs named in each row. No whole `signoff run` has been made yet.
+of 222.912 x 146.880 um (core = die, 32,741.3 um2). The figures below come from run 008
+(`runs/run008_clean_signoff.rst`): that RTL, routed by `make signoff` on a clean clone with the flow of commit
+80de7d2 and taken from the routed database to GDS, views, the whole `signoff run` and the project's checks
+with `make signoff_built` at commit 263aca7. The whole sign-off run gave **SIGNOFF FAIL** with 26 checks
+passed and two failed, slack and electrical; both now stand in `signoff/pending` with their figures, and
+`signoff run --only slack,electrical` with that list gives OPEN for both.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, core_clk | 888.9 ps with 5% OCV, 3% uncertainty | +4.3 ps worst slack on the routed, extracted design (flow timing, func, scan_en free) | run 006 |
-| Setup at SS, axi_clk, obs_clk, tx_clk | their periods | +116.5, +859.2, +342.7 ps at global route | run 006 |
-| Hold at SS, TT and FF | no violation | +20.8 / +5.1 / -4.1 ps routed and extracted (14 FF endpoints, given 30 hold buffers by the ECO stage, not yet re-timed) | run 006 |
-| Clock skew per domain, SRAM pins included | at most 80 ps | core_clk 102.6 ps at SS (missed), 76.8 at TT, 61.5 at FF; axi_clk 7.6, obs_clk 13.2, tx_clk 25.0 at SS | run 006 |
-| Insertion delay | at most 350 ps | core_clk 381.8 ps latest sink at SS (missed), 287.8 at TT, 236.5 at FF; axi_clk 359.4 at SS (missed, balanced to core_clk) | run 006 |
-| Hold buffers and delay cells | under 10% of cell area | 4.67% (6,024 cells) at global route, `make check_hold_repair` | run 006 |
-| SLVT cells | at most 28% | 2.3% (1,481 cells) at global route | run 006 |
-| Scan chains | eight, within 10 flops, lockups between trees | 1,210 to 1,211 flops, 4 DLLx1 lockups | run 006 |
-| Starting utilization | 54% | 53.3% at the floorplan, 56.4% after placement | run 006 |
-| Routing | no marker, no overflow | no overflow at global route; 10 markers after detailed route (floorplan faults) | run 006 |
-| Static IR drop | 2% per rail | not measured; feed points at the chip's M8 straps are in the sign-off configuration | |
-| Cells | about 50,000 | 57,648 at synthesis | run 002, run 006 |
-| Measurement time | at most 8,224 core cycles | 8,205 (`FIGURE measure_cycles`) | bench test=workload |
-| Coverage | 90% of lines and branches | 98.6% of lines, 97.0% of branches | `signoff run --only coverage` |
+| Setup at SS, core_clk | 888.9 ps with 5% OCV, 3% uncertainty | +1.1 ps worst slack (sign-off, func, SS); +169.1 ps in shift | run 008 |
+| Setup at SS, axi_clk, obs_clk, tx_clk | their periods | +190.8, +854.4, +332.5 ps (flow timing on the final extraction) | run 008 |
+| Hold in func at SS, TT and FF | no violation | +23.2 / +14.0 / +3.6 ps (sign-off) | run 008 |
+| Hold in shift at SS, TT and FF | no violation | -108.7 / -86.8 / -78.1 ps, 8 / 20 / 138 endpoints, all into synchronizer first stages across trees (missed, pending) | run 008 |
+| Slew | 320 ps (Liberty) | 32 pins over at SS, worst 466.7 ps on the test_mode net (missed, pending) | run 008 |
+| Clock-pin slew | at most 60 ps | 55.4 ps worst (sign-off clocks check, 16 of 16 items) | run 008 |
+| Clock skew per domain, SRAM pins included | at most 80 ps | core_clk 91.5 ps at SS (missed, pending), 77.5 at TT, 68.3 at FF; axi_clk 4.8, obs_clk 16.7, tx_clk 27.5 at SS (`make check_clock_tree`) | run 008 |
+| Insertion delay | at most 350 ps | latest 325.7 ps (axi_clk, SS); core_clk 323.6 ps latest at SS, 250.9 at TT, 212.2 at FF (`make check_clock_tree`) | run 008 |
+| Hold buffers and delay cells | under 10% of cell area | 5.93% (7,807 cells, 569.1 um2), `make check_hold_repair` on the routed design | run 008 |
+| SLVT cells | at most 28% | 2.6% (1,739 cells) at global route | run 008 |
+| Scan chains | eight, within 10 flops, lockups between trees | 1,210 to 1,211 flops, 4 DLLx1 lockups; all eight flushed intact in the final netlist (`make check_scan_shift`) | run 008 |
+| Starting utilization | 54% | 53.3% at the floorplan, 56% after placement, 59.7% routed (sign-off) | run 008 |
+| Routing | no marker, no overflow | no overflow; 0 router markers; sign-off routing, DRC and LVS pass | run 008 |
+| Static IR drop | 2% per rail | VDD 0.81%, VSS 0.70% (sign-off ir check) | run 008 |
+| Power | reported | 73.2 mW on the workload, 49.0 of it in the SRAM macros (sign-off power check) | run 008 |
+| Cells | about 50,000 | 57,648 at synthesis; 67,503 placed with buffers and hold cells | run 008 |
+| Measurement time | at most 8,224 core cycles | 8,205 (`bench_measure_cycles`, sign-off goals check) | run 008 |
+| Coverage | 90% of lines and branches | 98.6% of lines, 97.0% of branches; sign-off coverage passes | run 008 |
 
 ## Closed and open
 
 Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the review table
 (`doc/design_review.rst`), the reference model and its generated cases, the full RTL at four lanes (frozen),
-the self-checking testbench (six runs, all passing, mutants caught 48 of 50 in the first draw, coverage in
-CI), constraints for `func` and `shift`, the crossings, scan and latch entries of the sign-off
-configuration (the crossings and structure checks pass on the placed database of run 006), and the flow
-from synthesis through global route with no overflow and every corner met.
+the self-checking testbench, constraints for `func` and `shift`, the crossings, scan and latch entries of the
+sign-off configuration, and the flow from synthesis to GDS and hand-off views. In run 008's whole sign-off
+run these checks pass: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, clocks, sdc,
+constrained, exceptions and goals; frozen, antenna, rebuilt, levels and faults have nothing to judge, and
+record wrote `runs/signoff.csv`. The project's checks on run 008 pass for the floorplan, scan flush, reset
+unknowns, hold-repair shares and design shares (see `runs/run008_clean_signoff.rst`), and each has its
+failing demonstration.
 
-Open:
+Open (each in `signoff/pending` with its figure):
 
-- Run 006 is routed with 10 markers left, which the router cannot mend: seven where north-edge AXI pins sit
-  on the M5 and M6 supply straps, and three where the abutting Jacobian macros leave an edge pin no room.
-  Both need floorplan changes (pins clear of the straps, a gap between the east-column macros) and so a new
-  full run. The ECO stage had repaired the 14 FF hold misses of the routed design and was routing them
-  again at this landing; fill, GDS and the hand-off views have not been reached.
-- A whole `signoff run` (`make signoff`) has not been made, so there is no signoff/pending list yet.
-- core_clk misses skew (102.6 ps) and insertion (381.8 ps) at SS. Run 007 shows why: the tree builder
-  delays the register tree by about 113 ps to meet the gated branches, the latest of which alone reaches
-  350 ps, and the SRAM lead that the plan asks (40 ps at FF) costs about 50 ps of skew at SS. The SRAM tap
-  search can also stop below an input register gate when the lead is short, which must be fixed before the
-  lead is reduced.
-- Static IR drop has not been measured on a routed database.
+- Hold in shift mode: every miss ends on a synchronizer's first stage, which is on no chain and is fed
+  from another tree; under scan_clk the core_clk tree arrives about 200 ps after the tx_clk and obs_clk
+  trees. The flow repairs hold in func mode only. Hold repair in shift mode is the next flow change.
+- Slew on the test_mode net (32 pins at SS). The ECO stage's repair_design fixed all but two on the routed
+  wires, but routing its 30 touched nets again walked the whole block at 25 to 33 minutes a pass, so it is
+  switched off until the ECO route is confined to the touched nets.
+- core_clk skew 91.5 ps at SS on the routed design (the estimate after the tree was 69.9 ps); axi_clk's
+  mean insertion 35.5 ps after core_clk's at SS and 23.9 ps at TT against the plan's 20 ps; the SRAM clock
+  pins lead their inputs by -0.2 to 25.7 ps at FF against the plan's 40 ps, which is aimed at 12 ps on purpose because the
+  plan's lead cannot stand with 80 ps of skew that counts the SRAM pins (runs 006 and 007).
+- The repair stage still calls the flow's own hold-class report, which takes about 17 minutes, undercounts,
+  and is superseded by `make check_hold_repair`.
 - Lane count: at 5,803 cells a lane, three lanes (51,845 cells) come nearer 50,000 than four (57,648). The
   plan's rule would move LANES to 3 after the measurement goal is set again at 12,320 cycles in the locked
   limits. Until then LANES stays 4.
 - The bench's six runs took 35 s of CPU on a quiet machine and 44 to 53 s under load, against sign-off's 40 s.
 - Two mutants of the first draw survive (48 of 50 caught), one in `capture_accumulate` and one in
   `jacobian_unit`; `doc/verification.rst` says why no run can see them.
+- scan_clk is never toggled by the functional bench; the scan path is covered by the project's flush of
+  the final netlist only.
 
 ## Tools
 
@@ -79,10 +93,11 @@ lock,design,bench,mutants,coverage`, takes the flow through placement, and runs 
 and scan check, their failing demonstrations and `signoff run --early` on the placed database.
 
 Other targets: `make place` (synthesis to detailed placement), `make views` (every stage to the hand-off
-views: GDS, LEF, Liberty per corner, constraints per mode, netlist, SPEF and hold report), `make sources`
-(the supply feed points of the sign-off configuration), `make test` (model and function checks only),
-`make signoff` (every stage from a clean build, then `signoff run` and the project's own check scripts),
-`make checks`.
+views: GDS, LEF, Liberty per corner, constraints per mode, netlist, SPEF, hold report, and the worst setup
+and hold paths of each mode at each corner), `make sources` (the supply feed points of the sign-off
+configuration), `make test` (model and function checks only), `make signoff` (every stage from a clean
+build, then `signoff run` and the project's own check scripts; `SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`), `make signoff_built` (the same on what is built), `make checks`.
 
 ## Layout
 
