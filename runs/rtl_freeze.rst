@@ -1,7 +1,7 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit 97e0174 (four lanes, 57,648 cells at synthesis). Runs 002 to 007 use it
+The RTL is frozen at commit 97e0174 (four lanes, 57,648 cells at synthesis). Runs 002 to 008 use it
 unchanged. A later change to ``rtl/`` needs its reason from a report, a review finding or a failing test,
 named in its commit and in the run record that follows it.
 
@@ -23,4 +23,5 @@ commit, run 003), with the bottom row left empty so that every VSS rail reaches 
    * - Keep-out
      - 36 x 36 um at the south-west corner, no cells and no wires
    * - Utilization
-     - 53.3% at the floorplan, 56.4% after placement, 59% after global route (run 006)
+     - 53.3% at the floorplan, 56.4% after placement, 59% after global route (run 006); 59.7% routed, as the
+       sign-off run of run 008 measured it

@@ -215,8 +215,14 @@ Insertion is within 350 ps in every domain at every corner. core_clk skew misses
 estimate after the tree was 69.9 ps). axi_clk's mean insertion lies 35.5 ps after core_clk's at SS and
 23.9 ps at TT, against the plan's 20 ps, and the SRAM clock pins lead their inputs by -0.2 to 25.7 ps at FF
 against the plan's 40 ps, which the flow does not aim at (see the SRAM clock lead in the tree settings). The
-three misses stand in ``signoff/pending`` under the project's own keys. The corrected script was run on the
-build by hand after ``make signoff_built`` had ended; its failing demonstration was run again with it.
+three misses stand in ``signoff/pending`` under the project's own keys. The corrected script (commit d1d5ae6)
+was run on the build with ``make check_clock_tree`` after the sign-off run, and ``make
+check_clock_tree_fails`` with it still failed on the planted late SRAM clock pin.
+
+``make signoff_built`` ended with status 1, from the sign-off run's two failed checks and from
+``check_clock_tree``. Every other check target passed, and each failing demonstration (``check_floorplan_fails``,
+``check_scan_shift_fails``, ``check_reset_unknown_fails``, ``check_clock_tree_fails``,
+``check_hold_repair_fails``, ``check_design_shares_fails``) saw its check fail on the planted fault.
 
 What follows
 ------------
