@@ -2,7 +2,8 @@ Run 008: floorplan faults mended, split clock gates, and the first whole sign-of
 ==================================================================================
 
 Run 008 builds the RTL of commit 97e0174 (unchanged since the freeze) from a clean clone with ``make signoff
-THREADS=4 SIGNOFF_ARGS=--record``. It fixes the two floorplan faults that run 006 left to the router and
+THREADS=4 SIGNOFF_ARGS=--record`` up to the routed database, and from there with ``make signoff_built``
+in the same build folder (see the ECO stage below). It fixes the two floorplan faults that run 006 left to the router and
 the clock-tree faults that run 007 found, and it is the first run to reach fill, GDS, the hand-off views and
 a whole ``signoff run``.
 
@@ -52,7 +53,7 @@ SS after the tree, estimated wires):
      - -12.5
 
 The lead at FF came out at 1.9 to 16.3 ps (``5_cts_sram.txt``). The split gates take 15 ps off the latest
-sink; the tap and the shorter lead take 33 ps off the skew.
+sink; the tap and the shorter lead take about 33 ps off the skew.
 
 Flow (commits 183d0f5 to d0adc16):
 

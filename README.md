@@ -38,7 +38,7 @@ passed and two failed, slack and electrical; both now stand in `signoff/pending`
 | Power | reported | 73.2 mW on the workload, 49.0 of it in the SRAM macros (sign-off power check) | run 008 |
 | Cells | about 50,000 | 57,648 at synthesis; 67,503 placed with buffers and hold cells | run 008 |
 | Measurement time | at most 8,224 core cycles | 8,205 (`bench_measure_cycles`, sign-off goals check) | run 008 |
-| Coverage | 90% of lines and branches | 98.6% of lines, 97.0% of branches; sign-off coverage passes | run 008 |
+| Coverage | 90% of lines and branches | 98.6% of lines (990 of 1,004), 97.0% of branches (389 of 401), sign-off coverage check | run 008 |
 
 ## Closed and open
 
@@ -50,10 +50,12 @@ run these checks pass: lock, design, bench, coverage, mutants, gatesim, size, eq
 crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, clocks, sdc,
 constrained, exceptions and goals; frozen, antenna, rebuilt, levels and faults have nothing to judge, and
 record wrote `runs/signoff.csv`. The project's checks on run 008 pass for the floorplan, scan flush, reset
-unknowns, hold-repair shares and design shares (see `runs/run008_clean_signoff.rst`), and each has its
-failing demonstration.
+unknowns, hold-repair shares and design shares; the clock-tree check fails on the three clock items below
+(see `runs/run008_clean_signoff.rst`). Each of the six checks was seen to fail on its planted fault in the
+same build.
 
-Open (each in `signoff/pending` with its figure):
+Open. The first three items stand in `signoff/pending` with their figures (sign-off's keys for the first two,
+the project's own keys for the clock items):
 
 - Hold in shift mode: every miss ends on a synchronizer's first stage, which is on no chain and is fed
   from another tree; under scan_clk the core_clk tree arrives about 200 ps after the tx_clk and obs_clk
@@ -63,16 +65,17 @@ Open (each in `signoff/pending` with its figure):
   switched off until the ECO route is confined to the touched nets.
 - core_clk skew 91.5 ps at SS on the routed design (the estimate after the tree was 69.9 ps); axi_clk's
   mean insertion 35.5 ps after core_clk's at SS and 23.9 ps at TT against the plan's 20 ps; the SRAM clock
-  pins lead their inputs by -0.2 to 25.7 ps at FF against the plan's 40 ps, which is aimed at 12 ps on purpose because the
-  plan's lead cannot stand with 80 ps of skew that counts the SRAM pins (runs 006 and 007).
+  pins lead their inputs by -0.2 to 25.7 ps at FF against the plan's 40 ps, which the flow aims at 12 ps
+  on purpose, because the plan's lead cannot stand with 80 ps of skew that counts the SRAM pins (runs 006
+  and 007).
 - The repair stage still calls the flow's own hold-class report, which takes about 17 minutes, undercounts,
   and is superseded by `make check_hold_repair`.
 - Lane count: at 5,803 cells a lane, three lanes (51,845 cells) come nearer 50,000 than four (57,648). The
   plan's rule would move LANES to 3 after the measurement goal is set again at 12,320 cycles in the locked
   limits. Until then LANES stays 4.
 - The bench's six runs took 35 s of CPU on a quiet machine and 44 to 53 s under load, against sign-off's 40 s.
-- Two mutants of the first draw survive (48 of 50 caught), one in `capture_accumulate` and one in
-  `jacobian_unit`; `doc/verification.rst` says why no run can see them.
+- Two mutants of the first draw survive (48 of 50 caught, again in run 008), one in `capture_accumulate`
+  and one in `jacobian_unit`; `doc/verification.rst` says why no run can see them.
 - scan_clk is never toggled by the functional bench; the scan path is covered by the project's flush of
   the final netlist only.
 
