@@ -228,7 +228,11 @@ check_clock_tree_fails`` with it still failed on the planted late SRAM clock pin
 What follows
 ------------
 
-- Hold repair in shift mode, in the flow's repair or ECO stage, for the synchronizer first stages.
+- Hold repair in shift mode, in the flow's repair or ECO stage, for the synchronizer first stages. A probe
+  on run 008's ECO database, in a session of its own with only the shift constraints and the final SPEF,
+  found the same misses as sign-off (8 / 20 / 138 endpoints at SS / TT / FF, worst -108.7 ps). Hold repair
+  with a 5 ps margin added 591 cells and left 0 / 1 / 3 endpoints failing. The probe wrote nothing back and
+  routed nothing, so the cells still need a place in the flow before routing.
 - An ECO route that touches only the changed nets, so that the ECO's slew repair can come back on.
 - core_clk skew at SS on routed wires: the tree is balanced on estimated wires and loses about 20 ps of
   skew in routing.

@@ -59,7 +59,9 @@ the project's own keys for the clock items):
 
 - Hold in shift mode: every miss ends on a synchronizer's first stage, which is on no chain and is fed
   from another tree; under scan_clk the core_clk tree arrives about 200 ps after the tx_clk and obs_clk
-  trees. The flow repairs hold in func mode only. Hold repair in shift mode is the next flow change.
+  trees. The flow repairs hold in func mode only. Hold repair in shift mode is the next flow change; a
+  probe on run 008's routed database, not written back, left 0 / 1 / 3 of the 8 / 20 / 138 endpoints
+  failing at SS / TT / FF with 591 added cells.
 - Slew on the test_mode net (32 pins at SS). The ECO stage's repair_design fixed all but two on the routed
   wires, but routing its 30 touched nets again walked the whole block at 25 to 33 minutes a pass, so it is
   switched off until the ECO route is confined to the touched nets.
