@@ -31,7 +31,8 @@ SCAN_INPUTS := $(SESSION) flow/scan.tcl constraints/func.sdc
 PLACE_INPUTS := $(SESSION) flow/place.tcl flow/report.tcl flow/layout_image.py constraints/func.sdc
 INSERTION_INPUTS := $(SESSION) flow/insertion.tcl flow/zircon_dpd/clock.tcl constraints/func.sdc
 CTS_INPUTS := $(SESSION) flow/cts.tcl flow/report.tcl flow/clock_report.tcl flow/zircon_dpd/clock.tcl constraints/func.sdc
-REPAIR_INPUTS := $(SESSION) flow/repair.tcl flow/report.tcl flow/clock_report.tcl flow/timing_report.tcl flow/zircon_dpd/clock.tcl constraints/func.sdc
+REPAIR_INPUTS := $(SESSION) flow/repair.tcl flow/shift_hold.tcl flow/report.tcl flow/clock_report.tcl flow/timing_report.tcl flow/zircon_dpd/clock.tcl \
+  constraints/func.sdc constraints/shift.sdc
 GROUTE_INPUTS := $(SESSION) flow/global_route.tcl flow/report.tcl flow/timing_report.tcl constraints/func.sdc
 ROUTE_INPUTS := $(SESSION) flow/route.tcl constraints/func.sdc
 ECO_INPUTS := $(SESSION) flow/extract.tcl flow/eco.tcl flow/report.tcl flow/timing_report.tcl constraints/func.sdc
@@ -144,7 +145,10 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.sha
 $(BUILD_DIR)/6_repair.odb: $(BUILD_DIR)/6_repair.sha
 	@echo "repair: $(DESIGN)"
 	@rm -f $@
+	@rm -f $(BUILD_DIR)/6_repair_func.odb
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOG_DIR)/6_repair.log | (grep --line-buffered -E '(ERROR|^Error|^clock:|^sram:|^hold:|^timing:|^Design area|^cells|^setup|^worst|^tns|^violations|RSZ-00(3|4|5|6)|DPL-00)' || true)
+	@test -s $(BUILD_DIR)/6_repair_func.odb
+	$(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(LOG_DIR)/6_shift_hold.log | (grep --line-buffered -E '(ERROR|^Error|^shift_hold:|^timing:|RSZ-00(3|4|5|6)|DPL-00)' || true)
 	@test -s $@
 
 $(BUILD_DIR)/7_groute.odb: $(BUILD_DIR)/7_groute.sha

@@ -15,9 +15,11 @@ unset_case_analysis [get_ports scan_en]
 
 # Buffer the test mode net
 # test_mode reaches every clock mux and reset synchronizer bypass, and repair leaves a net under case analysis
-# alone, which left slews up to 680 ps on it. The case analysis is lifted while repair buffers it.
+# alone, which left slews up to 680 ps on it. The case analysis is lifted while repair buffers it. Until run
+# 008 this repair ran before any estimate (EST-0027, wire load models) and found nothing.
+estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 estimate_parasitics -placement
@@ -48,7 +50,12 @@ estimate_parasitics -global_routing
 report_stage 7_groute_first
 
 # Repair with the routed wires
-repair_design
+# Run 008 left 29 slew misses here, nearly all on the test_mode net, since its case analysis kept repair off it;
+# on the extracted routed wires they read up to 467 ps against 320. The case analysis is lifted again and
+# the slews are repaired to 20% under their limit.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -repair_tns 100 -max_utilization 85
 # Hold is repaired with 12 ps of margin. Run 006 lost 7.3 ps of FF hold from global route (+3.2 ps with a
 # 5 ps margin) to the extracted routed design (-4.1 ps), and mending that on the routed design re-runs the

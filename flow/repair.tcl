@@ -23,7 +23,11 @@ unset_case_analysis [get_ports scan_en]
 report_stage 6_repair_before
 
 # Repair slew, capacitance and fanout
-repair_design
+# test_mode reaches every clock mux and reset synchronizer bypass, and repair leaves a net under case analysis
+# alone (run 008 signed off with slews up to 467 ps on it). Its case analysis is lifted while repair buffers it.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 
 # Repair setup at the slow corner
@@ -48,13 +52,16 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
-# Save the stage
-write_db $build_dir/6_repair.odb.tmp
-file rename -force $build_dir/6_repair.odb.tmp $build_dir/6_repair.odb
+# Save the functional repair
+# The shift-mode hold repair (flow/shift_hold.tcl) reads this database in a session of its own and writes
+# 6_repair.odb.
+write_db $build_dir/6_repair_func.odb.tmp
+file rename -force $build_dir/6_repair_func.odb.tmp $build_dir/6_repair_func.odb
 
 # Report the stage
-report_stage 6_repair
+report_stage 6_repair_func
 report_corner_slacks $report_dir/6_repair_corners.txt $corners_all
 report_clock_trees $report_dir/6_repair_clock.txt $clock_trees $corners_all
 report_sram_leads $report_dir/6_repair_sram.txt $sram_lead_corner
-report_hold_classes $report_dir/6_repair_hold.txt
+# The hold-repair report by path class is written on the routed design only (make check_hold_repair): its
+# estimate here took 17 minutes in run 008.

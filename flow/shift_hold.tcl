@@ -1,0 +1,44 @@
+# Shift-mode hold repair, the second session of the repair stage
+
+# The functional constraints leave the synchronizers' first stages untimed, since every crossing into them is
+# asynchronous there. In shift mode every tree carries scan_clk, so the same crossings become hold paths
+# between trees whose arrivals differ by up to 200 ps. Run 008 signed off with shift-mode hold misses of
+# 108.7 ps at SS (8 endpoints), 86.8 ps at TT (20) and 78.1 ps at FF (138), all on synchronizer first stages.
+# The repair runs in a session that reads only the shift constraints, ahead of global route, so that the
+# router places the delay cells with the rest.
+
+source flow/openroad.tcl
+source flow/timing_report.tcl
+load_libraries $corners_all
+read_db $build_dir/6_repair_func.odb
+set ::clock_tree_built 1
+read_sdc constraints/shift.sdc
+set_flow_parasitics
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+report_corner_slacks $report_dir/6_repair_shift_before.txt $corners_all
+
+# Repair hold at every corner
+# The 20 ps margin covers the placement estimate against the routed wires: run 008 lost about 20 ps of
+# core_clk skew from the tree's estimate to the routed design, and 3 to 5 ps of hold on data wires.
+# A probe on run 008's routed database with a 5 ps margin added 591 cells.
+set shift_hold_margin_ps 20
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+if {[catch {repair_timing -hold -hold_margin $shift_hold_margin_ps -max_buffer_percent 5 -max_utilization 80 -verbose} message]} {
+  puts "shift_hold: hold repair stopped: $message"
+}
+puts "shift_hold: [expr {[llength [$block getInsts]] - $cells_before}] cells added with a margin of $shift_hold_margin_ps ps"
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Save the stage
+write_db $build_dir/6_repair.odb.tmp
+file rename -force $build_dir/6_repair.odb.tmp $build_dir/6_repair.odb
+
+# Report the stage in shift mode
+report_corner_slacks $report_dir/6_repair_shift.txt $corners_all
