@@ -19,10 +19,11 @@ estimate_parasitics -placement
 report_corner_slacks $report_dir/6_repair_shift_before.txt $corners_all
 
 # Repair hold at every corner
-# The 20 ps margin covers the placement estimate against the routed wires: run 008 lost about 20 ps of
-# core_clk skew from the tree's estimate to the routed design, and 3 to 5 ps of hold on data wires.
-# A probe on run 008's routed database with a 5 ps margin added 591 cells.
-set shift_hold_margin_ps 20
+# On run 008's repair database the placement estimate read these misses 9 to 11 ps worse than sign-off did
+# on the routed design (-119.7 against -108.7 ps at SS, -87.1 against -78.1 at FF), so a 10 ps margin leaves
+# about 20 ps on the routed wires. A 20 ps margin there inserted 3,181 buffers (+1.2% of area), nearly all on
+# chain paths that the functional repair had left between 10 and 20 ps.
+set shift_hold_margin_ps 10
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 if {[catch {repair_timing -hold -hold_margin $shift_hold_margin_ps -max_buffer_percent 5 -max_utilization 80 -verbose} message]} {
