@@ -100,4 +100,40 @@ Next
 - Correct the global-route stage's comment on clock layers, which holds only for the nets that drive tree
   cells.
 
-TT, FF, the port net's shift, and the setup, hold, axi_clk and SRAM effects of A and B were not checked.
+Prototype on run 009's repair database
+--------------------------------------
+
+A rebalance script was tried outside the flow on run 009's repair database. It repeats the global-route
+stage's route, walks each tree whose SS skew is over 60 ps, and ranks moves of one delay stage (a BUFx2
+SLVT added ahead of a gate, branch buffer or SRAM clock gate, or a single-load buffer removed) by the skew
+they predict on global-route parasitics. It passes over any move that would take an SRAM's lead at FF more
+than 5 ps under the 12 ps aim, or the latest sink over 350 ps, and undoes a round that does not lower the
+measured skew. It then sizes the axi_clk balance chain. It made two moves, a delay buffer ahead of the
+g_lane[2] table SRAM clock gate (change B) and one buffer fewer in the axi_clk chain, and took 143 s.
+Every figure below is on global-route parasitics, before the stage's own repair, one corner per session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - core_clk skew SS / TT / FF (ps)
+     - 87.1 / 75.0 / 66.9
+     - 74.2 / 67.3 / 63.0
+   * - core_clk min / mean / max at SS (ps)
+     - 267.3 / 321.0 / 354.3
+     - 280.2 / 320.8 / 354.3
+   * - axi_clk mean after core_clk's, SS / TT / FF (ps)
+     - 20.8 / 12.7 / 7.2
+     - 4.1 / 0.4 / -2.6
+   * - SRAM leads at FF (ps)
+     - -11.7 to 25.9
+     - -11.7 to 18.7
+
+It passed over change A, since the u_jacobian/g_bank[0] SRAM's lead at FF would fall from 14.3 to 1.1 ps;
+A needs that SRAM's gate tapped one level higher in the same round. The routed design was not built, shift
+mode and the repair that follows were not timed, and the script is not part of the flow.
+
+In the study on run 008, TT, FF, the port net's shift, and the setup, hold, axi_clk and SRAM effects of A
+and B were not checked.
