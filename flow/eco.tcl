@@ -38,8 +38,10 @@ puts "eco: $failing failing endpoints over all corners before the ECO"
 # Only the cells that repair adds or resizes may then move in legalization.
 set locked {}
 set masters [dict create]
+set origins [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set origins [$inst getName] [$inst getLocation]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -85,10 +87,18 @@ foreach inst $locked {
 check_placement -verbose
 
 # Take the wires off every net whose pins were added, resized or moved
+# A cell swapped to another threshold flavour in place keeps its pin shapes, so its nets keep their wires.
+# In run 009 one such swap sent five nets back to the router, whose first pass then walked the whole block.
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [[$inst getMaster] getName] eq [dict get $masters $name]} continue
+  if {[dict exists $masters $name]} {
+    set master [[$inst getMaster] getName]
+    set old_master [dict get $masters $name]
+    if {$master eq $old_master} continue
+    set same_cell [expr {[regsub {_ASAP7_75t_(L|R|SL)$} $master {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} $old_master {}]}]
+    if {$same_cell && [$inst getLocation] eq [dict get $origins $name]} continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
