@@ -56,7 +56,6 @@ foreach inst [$block getInsts] {
 # the detailed router over the whole block at 25 to 33 minutes a pass, with 231 markers left after its first
 # pass. It comes back once the ECO route is confined to the touched nets.
 set eco_repair_design 0
-global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 if {$eco_repair_design} {
   repair_design -slew_margin 10 -verbose
@@ -86,7 +85,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Take the wires off every net whose pins were added, resized or moved
+# Find the nets whose pins were added, resized or moved
 # A cell swapped to another threshold flavour in place keeps its pin shapes, so its nets keep their wires.
 # In run 009 one such swap sent five nets back to the router, whose first pass then walked the whole block.
 set touched [dict create]
@@ -106,23 +105,45 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 puts "eco: [dict size $touched] nets to route again"
 
 # Route the touched nets
-global_route -end_incremental -congestion_report_file $report_dir/9_eco_congestion.rpt
+# The incremental global route takes the wires off every net that changes while it is open, the nets of a
+# swapped cell too (run 009 lost five routed nets that way). It is therefore opened only after repair, and
+# each touched net is marked by taking its pins off and putting them back.
 if {[dict size $touched] > 0} {
+  global_route -start_incremental
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/9_eco_congestion.rpt
+
   # The router walks the whole design even for a few nets (run 006: 5 minutes for a tenth of its first pass on
   # 6 threads), so it takes the 14 threads of the routing stage, fixed for the same reason.
   set_thread_count 14
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-M6
   detailed_route -output_drc $report_dir/9_eco_drc.rpt -verbose 1
   puts "eco: [detailed_route_num_drvs] violations after detailed routing"
+}
+
+# Check that every net keeps its wire
+set open_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr open_nets
+    puts "eco: [$net getName] has no wire"
+  }
+}
+if {$open_nets > 0} {
+  error "eco: $open_nets nets have no wire"
 }
 
 # Save the stage
