@@ -45,8 +45,22 @@ proc cell_area {master} {
 }
 
 # Tell whether a register belongs to a synchronizer, by the module that holds it
+# Scan replacement puts the flops it swaps in the top module, so a flop in the top module is looked up by the
+# hierarchy of its name.
 proc in_synchronizer {inst} {
+  global block
   set module [$inst getModule]
+  if {$module eq [$block getTopModule]} {
+    set scopes [lrange [split [$inst getName] /] 0 end-1]
+    while {[llength $scopes]} {
+      set module_inst [$block findModInst [join $scopes /]]
+      if {$module_inst ne "NULL"} {
+        set module [$module_inst getMaster]
+        break
+      }
+      set scopes [lrange $scopes 0 end-1]
+    }
+  }
   while {$module ne "NULL"} {
     if {[regexp {^(bit_sync|reset_sync)} [$module getName]]} {
       return 1
@@ -138,6 +152,68 @@ proc timed_classes {inst} {
   return $classes
 }
 
+# Map every register and macro to its functional clocks
+set register_clocks [dict create]
+foreach clock [all_clocks] {
+  foreach register [all_registers -clock [get_name $clock] -cells] {
+    dict lappend register_clocks [get_full_name $register] [get_name $clock]
+  }
+}
+
+# Return the clocks of the registers that a net's cone reaches, forward to loads or back to drivers
+proc cone_clocks {net direction} {
+  global register_clocks
+  set clocks {}
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending] && [dict size $seen] < 5000} {
+    set pending [lassign $pending current]
+    if {[dict exists $seen [$current getName]]} continue
+    dict set seen [$current getName] 1
+    foreach iterm [$current getITerms] {
+      if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[dict exists $register_clocks [$inst getName]]} {
+        lappend clocks {*}[dict get $register_clocks [$inst getName]]
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {[$next getNet] eq "NULL" || [[$next getNet] isSpecial]} continue
+        if {$direction eq "forward" ? [$next isOutputSignal] : [$next isInputSignal]} {
+          lappend pending [$next getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $clocks]
+}
+
+# Return the classes of a cell that the functional constraints leave untimed
+# The asynchronous crossings are timed in shift mode only, where every tree carries scan_clk, and the
+# shift-mode hold repair puts cells on them. Such a cell is classed by the functional clocks of the registers
+# that launch into it and capture from it.
+proc crossing_classes {inst} {
+  set launch {}
+  set capture {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL"} continue
+    if {[$iterm isInputSignal]} {
+      lappend launch {*}[cone_clocks [$iterm getNet] back]
+    } elseif {[$iterm isOutputSignal]} {
+      lappend capture {*}[cone_clocks [$iterm getNet] forward]
+    }
+  }
+  set classes {}
+  foreach from [lsort -unique $launch] {
+    foreach to [lsort -unique $capture] {
+      if {$from ne $to} {
+        lappend classes "$from to $to"
+      }
+    }
+  }
+  return $classes
+}
+
 # Classify every hold cell by the endpoints it serves
 # Loads that are SRAM, scan or synchronizer pins are classed from the netlist. Any other load, a register or
 # logic ahead of one, is classed by the shortest timed paths through the cell.
@@ -182,7 +258,10 @@ foreach inst [$block getInsts] {
   if {$timed} {
     set found [timed_classes $inst]
     if {![llength $found]} {
-      lappend unclassified "[$inst getName] has no timed path to its loads"
+      set found [crossing_classes $inst]
+    }
+    if {![llength $found]} {
+      lappend unclassified "[$inst getName] has no timed path to its loads and sits on no crossing"
     }
     lappend classes {*}$found
   }
