@@ -56,6 +56,7 @@ foreach inst [$block getInsts] {
 # the detailed router over the whole block at 25 to 33 minutes a pass, with 231 markers left after its first
 # pass. It comes back once the ECO route is confined to the touched nets.
 set eco_repair_design 0
+global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 if {$eco_repair_design} {
   repair_design -slew_margin 10 -verbose
@@ -108,19 +109,14 @@ foreach inst [$block getInsts] {
 puts "eco: [dict size $touched] nets to route again"
 
 # Route the touched nets
-# The incremental global route takes the wires off every net that changes while it is open, the nets of a
-# swapped cell too (run 009 lost five routed nets that way). It is therefore opened only after repair, and
-# each touched net is marked by taking its pins off and putting them back.
+# Ending the incremental global route takes the wires off every net that changed while it was open, the nets
+# of a swapped cell too (run 009 lost five routed nets that way). With only swaps in place it is left open,
+# so that no net loses its wire, and the router does not run.
 if {[dict size $touched] > 0} {
-  global_route -start_incremental
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-    }
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $net
     }
   }
   global_route -end_incremental -congestion_report_file $report_dir/9_eco_congestion.rpt
