@@ -57,6 +57,19 @@ foreach inst [$block getInsts] {
 # pass. It comes back once the ECO route is confined to the touched nets.
 set eco_repair_design 0
 global_route -start_incremental
+
+# Hold the routed wires aside
+# While the incremental global route is open, every timing update routes the changed nets again and takes
+# their wires off, the nets of a cell swapped in place to another threshold flavour too (run 009 lost the
+# five nets of one such flop). The wires are detached here and put back after repair.
+set held_wires [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set wire [$net getWire]
+  $wire detach
+  dict set held_wires [$net getName] [list $net $wire [llength [$net getITerms]]]
+}
+puts "eco: [dict size $held_wires] wires held aside"
 unset_case_analysis [get_ports test_mode]
 if {$eco_repair_design} {
   repair_design -slew_margin 10 -verbose
@@ -106,19 +119,30 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Put the held wires back
+# A net that lost or gained pins, or is gone, does not get its old wire back.
+set restored 0
+dict for {name held} $held_wires {
+  lassign $held net wire pins
+  set current [$block findNet $name]
+  if {$current eq "NULL" || [dict exists $touched $name] || [llength [$current getITerms]] != $pins} {
+    odb::dbWire_destroy $wire
+    if {$current ne "NULL"} {
+      dict set touched $name $current
+    }
+    continue
+  }
+  $wire attach $current
+  incr restored
+}
+puts "eco: $restored wires put back"
 puts "eco: [dict size $touched] nets to route again"
 
 # Route the touched nets
-# Ending the incremental global route takes the wires off every net that changed while it was open, the nets
-# of a swapped cell too (run 009 lost five routed nets that way). With only swaps in place it is left open,
-# so that no net loses its wire, and the router does not run.
+# Ending the incremental global route takes the wires off every net that changed while it was open, so with
+# only swaps in place it is left open and the router does not run.
 if {[dict size $touched] > 0} {
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
   global_route -end_incremental -congestion_report_file $report_dir/9_eco_congestion.rpt
 
   # The router walks the whole design even for a few nets (run 006: 5 minutes for a tenth of its first pass on
