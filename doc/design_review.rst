@@ -77,24 +77,24 @@ First review
      - The sign-off configuration lists the pair under related_clocks and names every crossing, with a
        reset entry for func and its own entry for shift.
      - the crossings check on the placed database of run 006 (7 of 7 items pass, with related_clocks for
-       core_clk and axi_clk), and again in the whole sign-off run of run 008 on the final netlist (7 of 7)
+       core_clk and axi_clk), and again in the whole sign-off runs of runs 008 and 009 on the final netlist (7 of 7)
    * - 9
      - An ICGx1 driving the 25 fF SRAM clock pin gives about 195 ps of slew and puts the pin about 45 ps
        late at FF, so every SRAM input would need hold buffers.
      - high
      - Each SRAM has an ICGx4 gate in its wrapper, and the early tap is set after it and reported at FF.
      - the wrappers (ICGx4 in the RTL); the early tap at FF, aimed at 12 ps since run 008 so that the SRAM
-       pins stay inside the 80 ps skew, at -0.2 to 25.7 ps on the routed design of run 008
-       (``final_sram.txt``); the clocks check of run 008's whole sign-off (16 of 16 items, clock-pin slew
-       within 60 ps); the SRAM-pin class of the hold-repair report on run 008's routed design (1,870 cells,
-       114.0 um2, 1.19% of cell area)
+       pins stay inside the 80 ps skew, at -1.2 to 25.8 ps on the routed design of run 009
+       (``clock_tree.txt``); the clocks check of run 009's whole sign-off (16 of 16 items, clock-pin slew
+       52.4 ps against 60); the SRAM-pin class of the hold-repair report on run 009's routed design (1,841
+       cells, 113.2 um2, 1.17% of cell area)
    * - 10
      - A 1.9% drop inside the block adds to the chip grid's own drop, so cells could see over 3%.
      - high
      - None to the limit. The project is one level and 2% per rail is this block's own drop from its pins.
        The feed points model the chip's M8 straps, and the integration notes state the chip's share.
      - the integration notes, which state the feed pitch (21.6 um) and the chip's share (3%); the ir check
-       of run 008's whole sign-off (VDD 0.81%, VSS 0.70%, both within 2%)
+       of the whole sign-off of runs 008 and 009 (VDD 0.81%, VSS 0.70%, both within 2%)
    * - 11
      - The scan mux and a clock gate add about 75 ps at SS to a tree near 300 ps, so insertion reaches about
        375 ps against 350.
@@ -103,9 +103,9 @@ First review
        and M6 with their own resistance. Insertion is estimated per domain at placement.
      - the insertion estimate of run 003 (core_clk 327 ps mean, 362 ps latest at SS); the clock report of
        run 006 at every corner, which misses at SS (core_clk 381.8 ps latest, axi_clk 359.4 ps) and meets
-       at TT and FF; run 007 for the cause; the project's clock script on the routed design of run 008
-       (latest sink 323.6 ps for core_clk and 325.7 ps for axi_clk at SS, 250.9 and 244.3 ps at TT, 212.2
-       and 199.6 ps at FF, all within 350 ps; obs_clk and tx_clk at most 179.1 ps)
+       at TT and FF; run 007 for the cause; the project's clock script on the routed design of run 009
+       (latest sink 320.0 ps for core_clk and 327.3 ps for axi_clk at SS, 248.5 and 246.5 ps at TT, 210.0
+       and 202.2 ps at FF, all within 350 ps; obs_clk and tx_clk at most 177.7 ps)
    * - 12
      - The locked ceiling of 100,000 cells lets a 75,000-cell synthesis pass the size check while it starts
        the fixed outline at 66% utilization.

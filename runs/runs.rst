@@ -118,3 +118,13 @@ measures the figure was not reached. Area is the standard-cell and macro area th
      - 0 (router)
      - 19,539 (60%) at global route
      - run008_clean_signoff.rst
+   * - 009
+     - commit 97e0174; flow of commit 07d6c07 from a clean clone, ECO onward at d82bd63
+     - detailed route, ECO, fill, GDS, views and the whole sign-off (SIGNOFF PASS)
+     - +11.6 (sign-off, after the ECO)
+     - 0.0
+     - func +23.0 / +13.3 / +4.1, shift +23.0 / +13.3 / +0.7 (SS / TT / FF, sign-off)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 19,606 (60%) at global route
+     - run009_shift_hold_and_slew.rst
