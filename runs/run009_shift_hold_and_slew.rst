@@ -3,11 +3,12 @@ Run 009: shift-mode hold and test_mode slew repaired in the flow
 
 Run 009 builds the frozen RTL of commit 97e0174 from a clean clone with ``make signoff THREADS=4
 SIGNOFF_ARGS=--record``. It takes on the two sign-off misses of run 008, hold in shift mode and slew on the
-test_mode net, in the flow itself. The clone started at commit 07d6c07 and ran without a stop to the routed
-database. Its ECO stage went wrong twice, each time in a way that the next fix records below, and the build
-was taken on from the routed database with ``make signoff_built`` at commit d82bd63, which redoes only the
-ECO and the stages after it. Every stage up to detailed routing is therefore the one that a clean checkout
-of d82bd63 builds.
+test_mode net, in the flow itself. The clone was made at commit 6d4c019 and brought to 07d6c07 during its
+tree stage, before the repair stage that reads the one changed script began, and it ran without a stop to
+the routed database. Its ECO stage took five attempts, and the first four stopped for the reasons given
+below. The build was taken on from the routed database with ``make signoff_built`` at commit d82bd63, which
+redoes only the ECO and the stages after it, so every stage up to detailed routing is the one that a clean
+checkout of d82bd63 builds.
 
 Changes from run 008
 --------------------
@@ -82,11 +83,11 @@ the five nets open::
     FAIL  lvs          6 of 7 items passed
             fail opens: 5 of 70487 nets open: u_sequencer/_0452_ (u_sequencer/avg_log2[0]$_SDFF_PN0_/D on V1 ...
 
-A probe on the routed database showed the cause. A plain swap keeps the wires, but while the incremental
-global route is open every timing update routes the changed nets again and takes their wires off. Opening
-the incremental route only after repair crashed the swap (signal 11 in ``GlobalRouter::addDirtyNet``), and
-leaving it unended still lost the wires, which a new check at the end of the stage caught (``eco: 5 nets
-have no wire``). Commit d82bd63 detaches every routed wire before repair and attaches it again after,
+A probe on the routed database showed that a plain swap keeps the wires and that ending the incremental
+global route takes the wires off every net changed while it was open. Opening it only after repair (commit
+c50e5f1) crashed the swap (signal 11 in ``GlobalRouter::addDirtyNet``). Leaving it open through repair and
+unended (commit 9f15417) still lost the wires, since each timing update under it routes the changed nets
+again, and a new check at the end of the stage stopped it (``eco: 5 nets have no wire``). Commit d82bd63 detaches every routed wire before repair and attaches it again after,
 except on nets whose pins changed, and the stage stops if any net is left without a wire. That ECO put all
 70,417 wires back, routed nothing, and ended with setup +11.6 ps at SS and hold unchanged
 (``9_eco_after.txt``).
@@ -156,3 +157,35 @@ The project's checks
   (75.7 at TT, 67.1 at FF), axi_clk's mean trails core_clk's by 36.1 ps at SS and 24.5 ps at TT, and the
   SRAM clock pins lead their inputs by -1.2 to 25.8 ps at FF against 40 ps. Insertion stays within 350 ps
   everywhere (latest 327.3 ps, axi_clk at SS).
+- ``check_hold_repair``: 8,083 hold cells, 589.3 um2, 6.09% of cell area (``run009_hold_repair.txt``)::
+
+      class                    cells   area_um2   of cells %    of hold %
+      within a domain           1381      89.55         0.93         15.2
+      core_clk to axi_clk         49       3.13         0.03          0.5
+      axi_clk to core_clk        568      36.54         0.38          6.2
+      into SRAM pins            1841     113.15         1.17         19.2
+      synchronizers               22       1.60         0.02          0.3
+      scan shift                4982     335.80         3.47         57.0
+      obs_clk to core_clk        130       9.44         0.10          1.6
+      core_clk to obs_clk          1       0.04         0.00          0.0
+
+  The check as it stood at commit 37771eb failed in that attempt's views stage: 149 cells of
+  the shift-mode repair had no functional timed path. Commit 4c8ec86 finds synchronizers whose flops scan
+  replacement moved to the top module by the hierarchy of their names, and classes cells on crossings that
+  only shift mode times by the functional clocks before and after them. The last two rows are those cells.
+- ``check_design_shares``: hold cells 6.09% of cell area, SLVT 2.58% of cells, chains of 1,210 to 1,211 flops
+  with 4 lockup latches; it reports 80.5% utilization with taps, fill and macros counted.
+
+Each check's failing demonstration (``check_*_fails``) failed on its planted fault in the same build, and
+``make signoff_built`` ended with an error because ``check_clock_tree`` failed.
+
+What is open
+------------
+
+- The three clock-tree items stay in ``signoff/pending`` with run 009's figures. Rebalancing on global-route
+  parasitics (``run008_clock_skew_study.rst``) is the next tree change.
+- Hold at FF is thin for the chip: +4.1 ps in func and +0.7 ps in shift, while flat timing at a top can read
+  a block's internal hold a few picoseconds worse.
+- Hold repair on global-route parasitics took 43 minutes of the global-route stage.
+- The ECO stage with added or moved cells still routes them with a detailed route over the whole block; only
+  swaps in place now avoid it. That path was not run in run 009.

@@ -50,10 +50,10 @@ and the test_mode net buffered. Run 009's whole sign-off run passes every check 
 placement, size, structure, design, grid, crossings, macros, parasitics, electrical, slack, corners, bench,
 equiv, coverage, lvs, constrained, clocks, exceptions, sdc, routing, drc, rtl, mutants, gatesim, power, ir and
 goals; frozen, antenna, rebuilt, levels and faults have nothing to judge, and record wrote `runs/signoff.csv`.
-The project's checks on run 009 pass for the floorplan, scan flush (8 of 8 chains) and reset unknowns (1,098
-checks); the clock-tree check fails on the three clock items below. The hold-repair and design-share checks
-and the checks' failing demonstrations were still running when this page was written
-(`runs/run009_shift_hold_and_slew.rst`).
+The project's checks on run 009 pass for the floorplan, scan flush (8 of 8 chains), reset unknowns (1,098
+checks), hold-repair shares and design shares; the clock-tree check fails on the three clock items below, so
+`make signoff` ends with an error. Each of the six checks was seen to fail on its planted fault in the same
+build, and the ECO stage's own check for nets left without a wire stopped one of run 009's ECO attempts.
 
 Open. The first three items stand in `signoff/pending` under the project's own keys:
 
