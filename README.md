@@ -68,6 +68,8 @@ Open. The first three items stand in `signoff/pending` under the project's own k
 - Thin hold margins for the chip: func hold at FF is +4.1 ps and shift hold at FF +0.7 ps, while flat timing
   at a top can read hold inside a block a few picoseconds worse than the block alone.
 - Hold repair on global-route parasitics took 43 minutes in run 009, since each buffer routes its nets again.
+- An ECO that adds or moves cells still runs the detailed router over the whole block (about 20 minutes a
+  pass); only swaps in place avoid it now, and that path was not exercised in run 009.
 - Lane count: at 5,803 cells a lane, three lanes (51,845 cells) come nearer 50,000 than four (57,648). The
   plan's rule would move LANES to 3 after the measurement goal is set again at 12,320 cycles in the locked
   limits. Until then LANES stays 4.
