@@ -42,6 +42,14 @@ FINAL_INPUTS := $(SESSION) flow/final.tcl flow/report.tcl flow/clock_report.tcl 
 GDS_INPUTS := flow/gds.py
 VIEWS_INPUTS := $(SESSION) flow/views.tcl scripts/check_hold_repair.tcl constraints/func.sdc constraints/shift.sdc
 
+# Scan chains ordered by clock leaf after the tree (SCAN_ORDER=1)
+# Off in release 1.0. On run 009's tree the order halved the repair stage's hold cells, but run 011 with it
+# found three record-bank SRAM clock pins 50 ps late at global route, for a cause not yet found.
+SCAN_ORDER ?= 0
+ORDERED := $(filter 1,$(SCAN_ORDER))
+REPAIR_FROM := $(if $(ORDERED),5_order,5_cts)
+SCAN_CHAINS_LIST := $(if $(ORDERED),scan_chains_ordered.txt,scan_chains.txt)
+
 .PHONY: all synth floorplan scan place cts order repair groute route eco final gds views signoff signoff_built sources size_die check_floorplan check_floorplan_fails early clean FORCE
 
 all: place
@@ -90,7 +98,7 @@ $(BUILD_DIR)/5_cts.sha: $(BUILD_DIR)/4_place.odb FORCE
 $(BUILD_DIR)/5_order.sha: $(BUILD_DIR)/5_cts.odb FORCE
 	$(call stage_hash,$< $(ORDER_INPUTS))
 
-$(BUILD_DIR)/6_repair.sha: $(BUILD_DIR)/5_order.odb FORCE
+$(BUILD_DIR)/6_repair.sha: $(BUILD_DIR)/$(REPAIR_FROM).odb FORCE
 	$(call stage_hash,$< $(REPAIR_INPUTS))
 
 $(BUILD_DIR)/7_groute.sha: $(BUILD_DIR)/6_repair.odb FORCE
@@ -158,7 +166,7 @@ $(BUILD_DIR)/6_repair.odb: $(BUILD_DIR)/6_repair.sha
 	@echo "repair: $(DESIGN)"
 	@rm -f $@
 	@rm -f $(BUILD_DIR)/6_repair_func.odb
-	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOG_DIR)/6_repair.log | (grep --line-buffered -E '(ERROR|^Error|^clock:|^sram:|^hold:|^timing:|^Design area|^cells|^setup|^worst|^tns|^violations|RSZ-00(3|4|5|6)|DPL-00)' || true)
+	REPAIR_FROM=$(REPAIR_FROM) $(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOG_DIR)/6_repair.log | (grep --line-buffered -E '(ERROR|^Error|^clock:|^sram:|^hold:|^timing:|^Design area|^cells|^setup|^worst|^tns|^violations|RSZ-00(3|4|5|6)|DPL-00)' || true)
 	@test -s $(BUILD_DIR)/6_repair_func.odb
 	$(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(LOG_DIR)/6_shift_hold.log | (grep --line-buffered -E '(ERROR|^Error|^shift_hold:|^timing:|RSZ-00(3|4|5|6)|DPL-00)' || true)
 	@test -s $@
@@ -277,12 +285,12 @@ CHECK_DIR := $(BUILD_DIR)/checks
 # OpenROAD runs the checks on one thread, since its timer keeps more threads busy than the count it is given.
 CHECK_RUN := BUILD_DIR=$(BUILD_DIR) THREADS=1 $(OPENROAD)
 CHECK_FILTER := (grep --line-buffered -vE '^(\[(INFO|WARNING) |OpenROAD |Features |This program|Components )' || true)
-CLOCK_DBS := $(BUILD_DIR)/final.odb $(BUILD_DIR)/6_repair.odb $(BUILD_DIR)/5_order.odb $(BUILD_DIR)/5_cts.odb
-SCAN_DBS := $(BUILD_DIR)/final.odb $(BUILD_DIR)/6_repair.odb $(BUILD_DIR)/5_order.odb
+CLOCK_DBS := $(BUILD_DIR)/final.odb $(BUILD_DIR)/6_repair.odb $(if $(ORDERED),$(BUILD_DIR)/5_order.odb) $(BUILD_DIR)/5_cts.odb
+SCAN_DBS := $(BUILD_DIR)/final.odb $(BUILD_DIR)/6_repair.odb $(BUILD_DIR)/$(REPAIR_FROM).odb $(if $(ORDERED),,$(BUILD_DIR)/4_place.odb)
 SHARES_DBS := $(BUILD_DIR)/final.odb $(BUILD_DIR)/8_route.odb $(BUILD_DIR)/7_groute.odb $(BUILD_DIR)/6_repair.odb
 HOLD_DB := $(BUILD_DIR)/final.odb
 HOLD_VIEWS := func_ss func_tt func_ff shift_ss shift_tt shift_ff
-SCAN_ARGS := --netlist $(BUILD_DIR)/final.v --chains $(REPORT_DIR)/scan_chains_ordered.txt --threads $(CHECK_THREADS)
+SCAN_ARGS := --netlist $(BUILD_DIR)/final.v --chains $(REPORT_DIR)/$(SCAN_CHAINS_LIST) --threads $(CHECK_THREADS)
 
 .PHONY: checks check_scan_shift check_reset_unknown check_clock_tree check_hold_repair check_hold_margin check_design_shares \
   check_scan_shift_fails check_reset_unknown_fails check_clock_tree_fails check_hold_repair_fails check_hold_repair_sums_fails \

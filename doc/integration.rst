@@ -2,11 +2,12 @@ Zircon-DPD integration notes
 ============================
 
 ``zircon_dpd`` is the spur-nulling predistortion engine of one transmit chain, hardened as one flat block with
-16 SRAM macros. You place it four times on the chip, once per chain. Every view that you receive comes from
-run 010, and each figure on this page names its run. Run 010 passes the sign-off command and every one of the
-block plan's own targets, so the block is signed off in that run. Pin positions were read from run 009's
-abstract; the floorplan and pin placement did not change between the two runs. The ports and registers are described in the interface document, and the structure behind
-them in the block plan.
+16 SRAM macros. You place it four times on the chip, once per chain. The Liberty views, the abstract and the
+constraints of both modes are committed in the repository's ``views/`` folder. They were written from run
+010's final database by the views stage of release 1.0, and each figure on this page names its run. Run 010
+passes the sign-off command and every one of the block plan's own targets. Pin positions were read from run
+009's abstract; the floorplan and pin placement did not change between the two runs. The ports and
+registers are described in the interface document, and the structure behind them in the block plan.
 
 Outline and keep-out
 --------------------
@@ -24,9 +25,9 @@ rest of the outline  M1 to M7 (M7 for supply pins and a few signals)   M8 and M9
 ===================  ================================================  =============================================
 
 The abstract obstructs M1 to M7 over the whole outline and M8, M9 and Pad over the keep-out only, so your
-M8 supply straps can cross the block (see Supply). The GDS holds no shape above M7. Note that the abstracts
-of run 010 and earlier, written before the flow's views stage trimmed them, obstruct M8, M9 and Pad over the
-whole outline: cut those obstructions back to the keep-out in such a copy. Straps that would cross
+M8 supply straps can cross the block (see Supply). The GDS holds no shape above M7. Note that abstracts
+written before release 1.0, run 010's own among them, obstruct M8, M9 and Pad over the whole outline: use the
+committed one. Straps that would cross
 the keep-out must end at its east edge (x = 36 um). The GDS also holds the outline on layer 235/0 and, over
 the keep-out, the placement blockage as one shape on layer 31/0.
 
@@ -230,7 +231,8 @@ Scan
 Every flop except the two cleared flops of each reset synchronizer is on a chain, and chain i runs from
 scan_in[i] to scan_out[i]. Shift with test_mode and scan_en high, the four resets high and scan_clk at up to
 100 MHz. The chains are SDFH flops, which have only an inverted output, so a chain inverts the pattern that
-you shift through it. A DLLx1 lockup latch sits wherever a chain passes from one clock tree to the next.
+you shift through it. A DLL lockup latch sits wherever a chain passes from one clock tree to the next
+(DLLx1, except scan_lockup_7_3, which placement repair sized to DLLx2 in run 010).
 
 =======  ================  ================================  ==============
 Chain    Flops, run 010    Trees from scan_in to scan_out    Lockup latches
@@ -294,8 +296,10 @@ hold uncertainty (10 ps, and 25 ps between core_clk and axi_clk) so that your fi
 Hand-off views
 --------------
 
-Every view comes from run 010's final database and its extraction. Run 010's abstract still obstructs M8,
-M9 and Pad over the whole outline (see Outline and keep-out).
+Every view comes from run 010's final database and its extraction, written by the views stage of release
+1.0 (``make views``). The three Liberty views, the LEF and the two SDC files are committed in ``views/``, and
+the release's own sign-off run rebuilds them and compares them with the committed files. The GDS, netlist,
+SPEF and reports are built by ``make views`` into ``build/zircon_dpd/views/`` and handed over from there.
 
 ===========================  ===========================  ===========================  ========================
 View                         Written                      Use it for                   Do not use it for
@@ -304,9 +308,9 @@ zircon_dpd_{SS,TT,FF}.lib    write_timing_model, one      chip timing in func mo
                              corner per session, from     port arcs, pin loads, clock  the block, power (no
                              the func constraints less    insertion                    power data)
                              their driving cells
-zircon_dpd.lef               write_abstract_lef,          placement, pin access,       deciding where you may
-                             occupied layers blocked in   supply connection at M7      route
-                             full
+zircon_dpd.lef               write_abstract_lef, M1 to    placement, pin access,       deciding where you may
+                             M7 blocked in full, M8 and   supply connection at M7      route
+                             above over the keep-out
 zircon_dpd.gds               KLayout from the final DEF   the chip GDS, with the       DRC or LVS of the SRAMs
                              and the kit's cell layouts   SRAMs' layouts put into the
                                                           two empty SRAM cells

@@ -624,6 +624,6 @@ Scan
 
 Every flop except the two cleared flops of each reset synchronizer is a scan flop (SDFH, which has only an
 inverted output, so chains invert). Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, balanced
-within 10 flops. A chain that passes from one clock tree to another goes through a DLLx1 lockup latch, and
-no chain ends on the first stage of a synchronizer. Every clock gate has its test enable on ``scan_en``.
+within 10 flops. A chain that passes from one clock tree to another goes through a DLL lockup latch (DLLx1,
+which placement repair may size up for its load), and no chain ends on the first stage of a synchronizer. Every clock gate has its test enable on ``scan_en``.
 Scan ports are timed against scan_clk with 2,000 ps input and output delay in shift mode.

@@ -6,7 +6,7 @@ source flow/clock_report.tcl
 source flow/timing_report.tcl
 source flow/zircon_dpd/clock.tcl
 load_libraries $corners_all
-read_db $build_dir/5_order.odb
+read_db $build_dir/$::env(REPAIR_FROM).odb
 
 # Time with the built tree
 # The port budgets follow the mean arrival of the built tree, so the constraints are read with the flag set.

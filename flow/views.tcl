@@ -5,6 +5,9 @@ set step $::env(VIEW_STEP)
 set view_dir $build_dir/views
 file mkdir $view_dir
 
+# Stamp each committed view with its generator, without a date, so that a rebuilt view equals it
+set stamp "Written by flow/views.tcl (make views) in the sign-off run of zircon_dpd release 1.0"
+
 # Load one corner only
 # With several corners loaded, every view gets the slow corner's clock-to-output, which hides hold at the top.
 # A step paths_MODE_CORNER reports the worst setup and hold paths of one mode at one corner.
@@ -50,6 +53,13 @@ if {$step in $corners_all} {
   read_sdc $view_dir/func_without_drivers.sdc
   set name zircon_dpd_[string toupper $corner]
   write_timing_model -library_name $name -cell_name $design_name $view_dir/$name.lib
+  set channel [open $view_dir/$name.lib]
+  set text [read $channel]
+  close $channel
+  regsub {comment\s*: "";} $text "comment : \"$stamp\";" text
+  set channel [open $view_dir/$name.lib w]
+  puts -nonewline $channel $text
+  close $channel
   puts "views: $view_dir/$name.lib"
   exit
 }
@@ -57,6 +67,14 @@ if {$step in $corners_all} {
 # Write the constraints of one mode as the timer read them
 read_sdc constraints/$step.sdc
 write_sdc -digits 3 $view_dir/zircon_dpd_$step.sdc
+
+# Replace the dated banner of write_sdc
+set channel [open $view_dir/zircon_dpd_$step.sdc]
+set lines [split [read $channel] "\n"]
+close $channel
+set channel [open $view_dir/zircon_dpd_$step.sdc w]
+puts -nonewline $channel [join [concat [list "# $stamp"] [lrange $lines 4 end]] "\n"]
+close $channel
 puts "views: $view_dir/zircon_dpd_$step.sdc"
 if {$step ne "func"} {
   exit
@@ -105,7 +123,7 @@ foreach line $lines {
   lappend kept $line
 }
 set channel [open $view_dir/zircon_dpd.lef w]
-puts -nonewline $channel [join $kept "\n"]
+puts -nonewline $channel [join [concat [list "# $stamp"] $kept] "\n"]
 close $channel
 puts "views: layers above $max_routing_layer obstructed at the keep-out only"
 foreach {file target} {final.gds zircon_dpd.gds final.v zircon_dpd.v final.spef zircon_dpd.spef reports/hold_repair.txt zircon_dpd_hold_repair.txt reports/final_corners.txt zircon_dpd_slacks.txt} {

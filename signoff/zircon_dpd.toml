@@ -81,3 +81,16 @@ reason = "lockup latches where a scan chain passes from one clock tree to the ne
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register is a 32-bit word, so the two low byte-address bits select nothing"
+
+# Hand-off views of the release, committed from its run and rebuilt by make views
+[[rebuilt]]
+committed = "views/zircon_dpd_*.lib"
+built = "build/zircon_dpd/views/zircon_dpd_*.lib"
+
+[[rebuilt]]
+committed = "views/zircon_dpd.lef"
+built = "build/zircon_dpd/views/zircon_dpd.lef"
+
+[[rebuilt]]
+committed = "views/zircon_dpd_*.sdc"
+built = "build/zircon_dpd/views/zircon_dpd_*.sdc"

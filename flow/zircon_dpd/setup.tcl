@@ -9,9 +9,8 @@ set synth_vt_list {LVT}
 set macro_masters {fakeram_256x64 fakeram7_128x64}
 
 # Cells kept from synthesis and repair
-# DFFHQx4 has no scan twin, so flops must map to DFFHQNx* for the scan swap. The lockup latches stay DLLx1,
-# which placement repair had sized up to DLLx2 for scan_lockup_7_3 in run 009.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG* DLLx2_* DLLx3_*}
+# DFFHQx4 has no scan twin, so flops must map to DFFHQNx* for the scan swap.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG*}
 
 # Corners
 set corner_setup ss

@@ -15,9 +15,15 @@ the frozen RTL of commit 97e0174 (`runs/rtl_freeze.rst`) with the flow of commit
 clone, with `SIGNOFF_ARGS=--record make signoff THREADS=4`; one stray kill stopped it at the global-route
 stage's second session, which was run again with the Makefile's command before `make signoff_built`
 carried the same build on (`runs/run010_clock_rebalance.rst`). Every figure below comes from run 010. The
-die is 222.912 x 146.880 um (core = die, 32,741.3 um2). The commits after 62fd61d change the flow (scan
-chains ordered by leaf, lockup latches kept at DLLx1, the abstract's upper layers, a rebalance fault) and
-have no passing routed run yet: run 011, their first, was stopped at global route (`runs/run011_scan_order_groute.rst`).
+die is 222.912 x 146.880 um (core = die, 32,741.3 um2).
+
+This commit keeps run 010's flow for every stage up to the final database. Ordering the scan chains by clock
+leaf (commit 2b87ce5) is off unless `make SCAN_ORDER=1` turns it on, and with it the rule that kept lockup
+latches at DLLx1 is withdrawn, since run 011, the first run with both, was stopped at global route
+(`runs/run011_scan_order_groute.rst`). The rebalance change of commit 1ee4dd7 only orders the moves inside
+a round, and run 010's rounds only added stages. The views stage now stamps each view without a date and
+obstructs the layers above M7 only over the keep-out. The hand-off views in `views/` were written by this
+commit's views stage from run 010's final database.
 
 ## Targets
 
@@ -47,7 +53,7 @@ have no passing routed run yet: run 011, their first, was stopped at global rout
 
 Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the review table
 (`doc/design_review.rst`, rows 19 to 26 for the plan's changes after run 009), the integration notes
-(`doc/integration.rst`, still with run 009's figures), the reference model and its generated cases, the
+(`doc/integration.rst`, with run 010's figures), the reference model and its generated cases, the
 full RTL at four lanes (frozen), the self-checking testbench, constraints for `func` and `shift`, and the
 flow from synthesis to GDS and hand-off views. The global-route stage now rebalances the clock trees on
 global-route parasitics, trims SRAM leads under 0 ps and repairs shift hold in a session of its own; that
@@ -60,11 +66,12 @@ repair, hold margin and design shares, and each was seen to fail on its planted 
 Open or weak:
 
 - No release 1.0 yet (see below).
+- Placement repair sized one lockup latch, scan_lockup_7_3, to DLLx2 in run 010; the other three are DLLx1.
 - Hold cells grew from 6.09% (run 009) to 8.69% of cell area, since func hold is now repaired with 16 ps of
   margin and shift hold again at global route; 63.6% of them are on scan shift paths. Ordering the chains by
-  clock leaf halved them in a trial on run 009's tree (`runs/scan_reorder_trial.rst`), and is in the flow
-  since commit 2b87ce5, but its first full run (run 011) left three record-bank SRAM pins about 50 ps late
-  at global route, for a reason not yet found.
+  clock leaf halved them in a trial on run 009's tree (`runs/scan_reorder_trial.rst`), but its first full
+  run (run 011) left three record-bank SRAM pins about 50 ps late at global route, for a reason not yet
+  found, so the order is off by default (`SCAN_ORDER=1`).
 - The axi_clk to core_clk mean difference read 20.2 / 12.2 / 6.7 ps on global-route parasitics and 36.5 /
   24.6 / 17.0 ps routed, so the chain search works from figures that the routed wires do not keep. Both
   crossing directions pass sign-off with hold at least +7.4 ps.
@@ -87,12 +94,12 @@ Open or weak:
 
 ## Release
 
-There is no release 1.0 yet. `signoff run signoff/zircon_dpd.toml --release` passes on run 010's build (29
-checks passed, the record compared with `runs/signoff.csv`), but with no view listed under `[[rebuilt]]`. A release needs the hand-off views (Liberty per corner, LEF and both SDC files)
-committed from one sign-off run and named under `[[rebuilt]]` in `signoff/zircon_dpd.toml`, and then a clean
-`make signoff` of that commit that rebuilds them equal. Run 010's views were written before the abstract's
-upper layers were freed outside the keep-out (commit 75d8b4f), and the flow after run 010 (commits 2b87ce5
-and 1ee4dd7) has not yet given a routed run, so no commit carries views and a passing run together.
+There is no release 1.0 yet. The hand-off views (Liberty at SS, TT and FF, the LEF abstract and the SDC of
+`func` and `shift`) are committed in `views/` and named under `[[rebuilt]]` in `signoff/zircon_dpd.toml`,
+so that sign-off compares them with the views that `make views` builds. This commit becomes release 1.0
+once its own clean `make signoff` gives SIGNOFF PASS, rebuilds those views equal and passes every project
+check. `signoff run signoff/zircon_dpd.toml --release` passed on run 010's build (29 checks passed) before
+any view was listed.
 
 ## Tools
 
@@ -130,4 +137,5 @@ from `python3 scripts/layout_picture.py build/zircon_dpd/final.def -o runs/run01
 | `flow/` | Tcl flow library; `flow/zircon_dpd/` holds the block's setup, floorplan and clock settings |
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | sign-off configuration and the copy of the locked limits |
+| `views/` | hand-off views of the release (Liberty, LEF, SDC), generated by `make views` |
 | `runs/` | table of runs and their records |
