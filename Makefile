@@ -294,7 +294,7 @@ SCAN_ARGS := --netlist $(BUILD_DIR)/final.v --chains $(REPORT_DIR)/$(SCAN_CHAINS
 
 .PHONY: checks check_scan_shift check_reset_unknown check_clock_tree check_hold_repair check_hold_margin check_design_shares \
   check_scan_shift_fails check_reset_unknown_fails check_clock_tree_fails check_hold_repair_fails check_hold_repair_sums_fails \
-  check_hold_margin_fails check_design_shares_fails
+  check_hold_margin_fails check_hold_margin_shift_fails check_design_shares_fails
 
 checks: check_floorplan check_scan_shift check_reset_unknown check_clock_tree check_hold_repair check_hold_margin check_design_shares
 
@@ -396,6 +396,19 @@ check_hold_margin_fails:
 	endpoint=$$(sed -n 's/^fault: removed .* from the path to \(.*\), hold .*$$/\1/p' $(CHECK_DIR)/hold_margin_fault.txt); \
 	  test -n "$$endpoint" && grep '^FAIL check_hold_margin' $(LOG_DIR)/check_hold_margin_fails.log | grep -qF "to $$endpoint"
 	@echo "check_hold_margin_fails: the check named the path that lost its hold cell"
+
+# The same in shift, on a path into an SRAM pin, which shift timing with scan_en held at 1 does not see
+check_hold_margin_shift_fails:
+	@mkdir -p $(CHECK_DIR) $(LOG_DIR)
+	FAULT_MODE=shift FAULT_SOURCE=$(HOLD_DB) FAULT_SPEF=$(BUILD_DIR)/final.spef FAULT_DB=$(CHECK_DIR)/hold_margin_shift_fault.odb \
+	  $(CHECK_RUN) tests/cases/hold_margin_fault.tcl 2>&1 | grep '^fault:' | tee $(CHECK_DIR)/hold_margin_shift_fault.txt
+	$(call hold_views,shift_ff,$(CHECK_DIR)/hold_margin_shift_fault,HOLD_DB=$(CHECK_DIR)/hold_margin_shift_fault.odb,check_hold_margin_shift_fails)
+	HOLD_VIEWS=shift_ff HOLD_WORK=$(CHECK_DIR)/hold_margin_shift_fault HOLD_DB=$(CHECK_DIR)/hold_margin_shift_fault.odb \
+	  CHECK_REPORT=$(CHECK_DIR)/hold_margin_shift_fault_report.txt $(CHECK_RUN) scripts/check_hold_margin.tcl \
+	  > $(LOG_DIR)/check_hold_margin_shift_fails.log 2>&1; status=$$?; grep -E '^FAIL' $(LOG_DIR)/check_hold_margin_shift_fails.log; test $$status -ne 0
+	endpoint=$$(sed -n 's/^fault: removed .* from the path to \(.*\), hold .*$$/\1/p' $(CHECK_DIR)/hold_margin_shift_fault.txt); \
+	  test -n "$$endpoint" && grep '^FAIL check_hold_margin' $(LOG_DIR)/check_hold_margin_shift_fails.log | grep -qF "to $$endpoint"
+	@echo "check_hold_margin_shift_fails: the check named the SRAM pin that lost its hold cell in shift"
 
 check_design_shares_fails:
 	@mkdir -p $(CHECK_DIR) $(LOG_DIR)

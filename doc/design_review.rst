@@ -217,8 +217,8 @@ findings, one of which was shown to be wrong.
      - medium
      - Hold slack is kept at 5 ps or more at every corner in both modes, and stands in signoff/pending
        while it is missed.
-     - the hold-margin check and the worst hold paths per mode and corner of run 010 (worst +7.4 ps, func
-       FF; shift FF +12.0 ps in the check, +7.4 ps in sign-off)
+     - the hold-margin check and the worst hold paths per mode and corner of run 010 (worst +7.4 ps at FF
+       in both modes, in sign-off and in the check once it leaves scan_en free in shift)
    * - 22
      - A lead window of 0 to 15 ps is narrower than the flow holds: an aim of 12 ps gave -1.2 to 25.8 ps,
        so either end of the window misses, and aiming low puts pins up to 12 ps late.
@@ -244,8 +244,8 @@ findings, one of which was shown to be wrong.
      - Wrong. The path is the observation FIFO word into the capture entry register, timed in shift
        because both ends run on scan_clk. It passes no latch, and run 009's latches are clocked from the
        tree of the flop before them. The 5 ps margin of row 21 covers it.
-     - the worst shift hold paths per corner of run 010 (+38.1 / +22.0 / +12.0 ps in the project's
-       check)
+     - the worst shift hold paths per corner of run 010 (that link at +38.1 / +22.0 / +12.0 ps at SS / TT
+       / FF)
    * - 25
      - The plan put ICGx1 gates on each bank in its scan section and ICGx4 or stronger on each macro in
        its memory section. Built from the first, all 16 macro clock pins would see about 195 ps of slew

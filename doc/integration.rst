@@ -265,8 +265,14 @@ Here ``chip``, ``u_dpd_*`` and the chip files stand for your own. Your shift con
 zircon_dpd_shift.sdc sets inside the block: scan_clk at 10,000 ps, 300 ps setup and 10 ps hold uncertainty,
 test_mode and scan_en at 1, derates of 0.95 and 1.05, and 0.90 and 1.10 on the SRAM cells. Its port delays
 and driving cells are the block's boundary budgets and do not apply at the chip. To time the block alone,
-link ``zircon_dpd`` and read zircon_dpd.spef and zircon_dpd_shift.sdc directly. Run 009's views timed that way
-at FF reproduce the sign-off's shift hold (see below) and its shift setup slack of +449.8 ps.
+link ``zircon_dpd`` and read zircon_dpd.spef and zircon_dpd_shift.sdc directly.
+
+Note that OpenSTA passes no clock edge through an ICG whose SE pin is held at 1. With scan_en at 1 by case
+analysis, every gated register and every SRAM pin is therefore untimed in shift (9,814 endpoints in run
+010's netlist, listed by ``check_setup -unconstrained_endpoints``). For hold, run ``unset_case_analysis``
+on scan_en after reading the constraints, and pass over the scan flops' D pins and the clock gates' ENA
+pins, which shift does not use. The SE pins are then unconstrained, which is expected. Timed that way, run
+010's netlist reads the sign-off's shift hold at every corner (+30.3, +17.6 and +7.4 ps at SS, TT and FF).
 
 Hold margin for flat timing
 ---------------------------
@@ -282,9 +288,10 @@ shift                                      +30.3 ps  +17.6 ps  +7.4 ps
 =========================================  ========  ========  ========
 
 The path at FF is the write data of the g_lane[3] twiddle table into its SRAM
-(g_lane[3].u_lane/u_table/write_data_held[4] to the macro's wd_in[4]). With the shift constraints alone the
-worst shift path is an observation FIFO scan link at +12.0 ps (u_obs_capture/storage[581] to
-storage[841]). Expect these endpoints first in your flat timing.
+(g_lane[3].u_lane/u_table/write_data_held[4] to the macro's wd_in[4]) in both modes, since the SRAM and
+its input register share a tree. With scan_en held at 1, OpenSTA leaves that path untimed in shift and
+reports an observation FIFO scan link at +12.0 ps instead (u_obs_capture/storage[581] to storage[841]; see
+Scan). Expect these endpoints first in your flat timing.
 
 Flat timing reads hold worse than the block alone for three reasons. The block was timed with each clock pin
 driven by a BUFx4_ASAP7_75t_R from an ideal edge, while your clock arrives with your tree's slew, which moves

@@ -31,7 +31,7 @@ commit's views stage from run 010's final database.
 |---|---|---|---|
 | Setup at SS | 888.9 ps with 5% OCV, 3% uncertainty | func +15.4 ps, shift +123.9 ps (sign-off) | run 010 |
 | Hold at SS, TT and FF | no violation | func +30.3 / +17.6 / +7.4 ps, shift +30.3 / +17.6 / +7.4 ps (sign-off) | run 010 |
-| Hold margin for the chip's flat timing (plan) | at least 5 ps, every corner, both modes | worst 7.4 ps (func FF, into the g_lane[3] table's write data); shift FF 12.0 ps (`make check_hold_margin`) | run 010 |
+| Hold margin for the chip's flat timing (plan) | at least 5 ps, every corner, both modes | worst 7.4 ps at FF in both modes, into the g_lane[3] table's write data (sign-off and `make check_hold_margin`) | run 010 |
 | Clock skew per domain, SRAM pins included | at most 80 ps | core_clk 59.5 / 55.4 / 53.6 ps at SS / TT / FF; axi_clk 7.9, obs_clk 16.6, tx_clk 27.8 at SS (`make check_clock_tree`) | run 010 |
 | Insertion delay per functional domain | at most 350 ps | latest 328.3 ps (axi_clk, SS); core_clk 319.8 ps latest at SS (`make check_clock_tree`) | run 010 |
 | SRAM clock lead at FF (plan) | at least 0 ps for each of the 16 macros | 5.0 to 15.5 ps (`make check_clock_tree`) | run 010 |
@@ -75,8 +75,11 @@ Open or weak:
 - The axi_clk to core_clk mean difference read 20.2 / 12.2 / 6.7 ps on global-route parasitics and 36.5 /
   24.6 / 17.0 ps routed, so the chain search works from figures that the routed wires do not keep. Both
   crossing directions pass sign-off with hold at least +7.4 ps.
-- The shift-mode hold at FF reads +7.4 ps in sign-off and +12.0 ps in the project's check with the shift
-  constraints; the difference was not examined.
+- The flow's shift hold sessions read the shift constraints with scan_en held at 1, under which the timer
+  passes no clock edge through a clock gate, so they never see the gated registers or the SRAM pins in
+  shift (9,814 endpoints in run 010). Those paths share their trees with func, whose repair covers them:
+  sign-off reads shift hold of +7.4 ps at FF. The hold-margin check had the same blind spot and read
+  +12.0 ps there; it now frees scan_en in shift (`runs/shift_hold_check.rst`).
 - scan_clk's mean arrival at its registers is 374.4 ps after its port at SS in shift (sign-off). The
   plan holds the 350 ps insertion to each functional domain, since shift runs at 100 MHz through all four
   trees, and no check judges the shift clock's insertion.
