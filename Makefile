@@ -43,8 +43,9 @@ GDS_INPUTS := flow/gds.py
 VIEWS_INPUTS := $(SESSION) flow/views.tcl scripts/check_hold_repair.tcl constraints/func.sdc constraints/shift.sdc
 
 # Scan chains ordered by clock leaf after the tree (SCAN_ORDER=1)
-# Off in release 1.0. On run 009's tree the order halved the repair stage's hold cells, but run 011 with it
-# found three record-bank SRAM clock pins 50 ps late at global route, for a cause not yet found.
+# Off in release 1.0. On run 009's tree the order halved the repair stage's hold cells. Run 011, its first
+# full run, was stopped at global route by late SRAM clock pins, which came from the route of the tree's root
+# net and not from the order.
 SCAN_ORDER ?= 0
 ORDERED := $(filter 1,$(SCAN_ORDER))
 REPAIR_FROM := $(if $(ORDERED),5_order,5_cts)

@@ -38,10 +38,44 @@ same three gates on the same net and read -2.7 to 5.8 ps of lead there. The reba
 94.7 ps at SS, with the latest sink still at 391.4 ps and record bank 7 at -34.2 ps of lead, which no
 routed result could bring within 80 ps of skew and 350 ps of insertion.
 
+Cause
+-----
+
+The late pins come from the global route of ``clknet_0_core_clock_regs``, the register tree's root net, and
+not from the scan order. The tree stage taps the clock gates of record banks 4, 6 and 7 directly on that
+net in both runs, with the same driver, the same five loads and the same double-spacing rule, and its
+placement estimate is 23.6 to 23.8 fF in both. The order stage changed no clock net (the clock-net dumps of
+run 011's ``5_cts.odb`` and ``5_order.odb`` are identical; its 68 removed repeaters are all on scan nets),
+and the repair stage put no buffer on a clock net. Global route then gave the root net 168.7 um in run 010
+and 248.5 um in run 011, a detour south and a staircase back on M5 and M6:
+
+=======================================  =================  =====================  =============================
+clknet_0_core_clock_regs                 run 010            run 011                run 011 tree, no order stage
+=======================================  =================  =====================  =============================
+HPWL (um)                                136.3              134.3                  134.3
+global route length (um)                 168.7              248.5                  244.5
+wire to record bank 4 gate, FF (ps)      23.6               62.1                   not read
+leads of banks 4 / 6 / 7, FF (ps)        4.1 / 5.8 / -11.7  -40.9 / -36.6 / -52.3  -37.0 / -34.0 / -41.1
+core_clk skew at SS, first route (ps)    87.1               127.5                  123.7
+=======================================  =================  =====================  =============================
+
+The last column is run 011's own tree taken through repair and global route without the order stage: the
+three banks are just as late, so the trigger is run 011's placement, which the DLLx2/DLLx3 dont_use moved by
+1.5 to 1.8 um. Trunk clock nets detour 50 to 100 um in every global route examined, 1.32 to 1.34 times
+their HPWL overall; in run 011 the detour fell on the root net, which has nothing between it and three SRAM
+gates, and the rebalance cannot raise a lead whose gate already hangs on the top net. The other 7 to 15 ps
+of the lateness is on the 47 to 56 um gate-to-macro nets on M2 and M3, which the M5 clock-wire estimate
+reads short in both runs.
+
+One trial at global route allowed clock nets on M5 to M7. The root net took 210.3 um (none of it on M7),
+skew after the rebalance was 72.6 ps at SS and the three leads -9.5, -5.7 and -4.3 ps, so the gain came from
+a different route by chance and the change was not kept. The fix at the source belongs to the tree stage:
+tap an SRAM gate only on a net whose driver sits near it (or give the north-row record gates a buffer of
+their own beside them), and place those gates next to their macro clock pins. It was not tried.
+
 Not checked
 -----------
 
-The global route of ``clknet_0_core_clock_regs`` in runs 010 and 011 was not compared, so the cause above is
-where the delay appeared, not why the route differs. Run 011's placement stage ran with DLLx2 and DLLx3
-kept from repair, so its placement and tree need not match run 010's, and they were not compared.
-The repair database (``6_repair.odb``) is kept in the run's build folder for that comparison.
+Why the router sent the root net south in run 011 and north in run 010 was not traced inside the router;
+the signal load around it differs little between the runs. No detailed route was made of the no-order run
+or of the M5 to M7 trial, and the tree-stage fix above is untried.

@@ -19,8 +19,8 @@ die is 222.912 x 146.880 um (core = die, 32,741.3 um2).
 
 This commit keeps run 010's flow for every stage up to the final database. Ordering the scan chains by clock
 leaf (commit 2b87ce5) is off unless `make SCAN_ORDER=1` turns it on, and with it the rule that kept lockup
-latches at DLLx1 is withdrawn, since run 011, the first run with both, was stopped at global route
-(`runs/run011_scan_order_groute.rst`). The rebalance change of commit 1ee4dd7 only orders the moves inside
+latches at DLLx1 is withdrawn. Run 011, the first run with both, was stopped at global route by three
+late SRAM clock pins, traced since to the route of the tree's root net (`runs/run011_scan_order_groute.rst`). The rebalance change of commit 1ee4dd7 only orders the moves inside
 a round, and run 010's rounds only added stages. The views stage now stamps each view without a date and
 obstructs the layers above M7 only over the keep-out. The hand-off views in `views/` were written by this
 commit's views stage from run 010's final database.
@@ -69,9 +69,14 @@ Open or weak:
 - Placement repair sized one lockup latch, scan_lockup_7_3, to DLLx2 in run 010; the other three are DLLx1.
 - Hold cells grew from 6.09% (run 009) to 8.69% of cell area, since func hold is now repaired with 16 ps of
   margin and shift hold again at global route; 63.6% of them are on scan shift paths. Ordering the chains by
-  clock leaf halved them in a trial on run 009's tree (`runs/scan_reorder_trial.rst`), but its first full
-  run (run 011) left three record-bank SRAM pins about 50 ps late at global route, for a reason not yet
-  found, so the order is off by default (`SCAN_ORDER=1`).
+  clock leaf halved them in a trial on run 009's tree (`runs/scan_reorder_trial.rst`). Its first full run
+  (run 011) was stopped at global route, so the order is off by default (`SCAN_ORDER=1`) and has no routed
+  run yet.
+- The clock gates of record banks 4, 6 and 7 hang directly on the register tree's root net, so their SRAM
+  leads depend on how global route happens to route that net. In run 011 it took 248.5 um against 168.7 um
+  in run 010 and put the three pins about 50 ps late; the scan order was ruled out as the cause
+  (`runs/run011_scan_order_groute.rst`). Tapping those gates on a nearby buffer is the fix at the source
+  and is untried.
 - The axi_clk to core_clk mean difference read 20.2 / 12.2 / 6.7 ps on global-route parasitics and 36.5 /
   24.6 / 17.0 ps routed, so the chain search works from figures that the routed wires do not keep. Both
   crossing directions pass sign-off with hold at least +7.4 ps.
