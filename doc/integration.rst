@@ -4,8 +4,10 @@ Zircon-DPD integration notes
 ``zircon_dpd`` is the spur-nulling predistortion engine of one transmit chain, hardened as one flat block with
 16 SRAM macros. You place it four times on the chip, once per chain. The Liberty views, the abstract and the
 constraints of both modes are committed in the repository's ``views/`` folder. They were written from run
-010's final database by the views stage of release 1.0, and each figure on this page names its run. Run 010
-passes the sign-off command and every one of the block plan's own targets. Pin positions were read from run
+010's final database by the views stage of release 1.0. Run 012, the release's own sign-off run, rebuilt
+the same final database and the same views byte for byte, so each figure on this page holds for both runs
+and names run 010, where it was first read. Both runs pass the sign-off command and every one of the block
+plan's own targets. Pin positions were read from run
 009's abstract; the floorplan and pin placement did not change between the two runs. The ports and
 registers are described in the interface document, and the structure behind them in the block plan.
 
@@ -305,7 +307,7 @@ Hand-off views
 
 Every view comes from run 010's final database and its extraction, written by the views stage of release
 1.0 (``make views``). The three Liberty views, the LEF and the two SDC files are committed in ``views/``, and
-the release's own sign-off run rebuilds them and compares them with the committed files. The GDS, netlist,
+the release's own sign-off run (run 012) rebuilt them and found them equal to the committed files. The GDS, netlist,
 SPEF and reports are built by ``make views`` into ``build/zircon_dpd/views/`` and handed over from there.
 
 ===========================  ===========================  ===========================  ========================

@@ -178,3 +178,33 @@ measures the figure was not reached. Area is the standard-cell and macro area th
      - -
      - 19,203 (59%) at the repair stage
      - run011_scan_order_groute.rst
+   * - 011 diagnosis
+     - run 011's and run 010's databases, and run 011's tree without the order stage
+     - repair and first global route
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - run011_scan_order_groute.rst (Cause)
+   * - 012
+     - commit 97e0174; flow of commit 2ad72a5 (release 1.0) from a clean clone (``make signoff``, no stop)
+     - detailed route, ECO, fill, GDS, views rebuilt equal, the whole sign-off (SIGNOFF PASS) and every project check
+     - +15.4 (sign-off, after the ECO)
+     - 0.0
+     - func and shift +30.3 / +17.6 / +7.4 (SS / TT / FF, sign-off)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 19,854 (61%) at global route
+     - run012_release.rst
+   * - SRAM tap trial
+     - run 012's and run 011's placements, tree stage tapping SRAM gates near their drivers
+     - global route through the rebalance
+     - +2.3 (repair stage, run 012's placement)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - sram_tap_trial.rst
