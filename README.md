@@ -7,66 +7,61 @@ multiply-accumulate lanes, measures how each of the 24 predistorter coefficients
 steps the coefficients down the gradient. The block is hardened once as `zircon_dpd` on ASAP7 at 1.125 GHz,
 flat, with 16 SRAM macros, and is placed four times on the chip.
 
-![Run 010, cells coloured by unit: record banks R0 to R7, twiddle tables T0 to T3, Jacobian banks J0 to J3, and the keep-out of the sampling PLL (hatched)](runs/run010_units.png)
+![Run 010's final layout, which run 012 rebuilt byte for byte, cells coloured by unit: record banks R0 to R7, twiddle tables T0 to T3, Jacobian banks J0 to J3, and the keep-out of the sampling PLL (hatched)](runs/run010_units.png)
 
-The block passes its sign-off in run 010: the whole `signoff run` gives **SIGNOFF PASS** (28 checks passed,
-none failed), and every one of the project's own checks passes, so `signoff/pending` is empty. Run 010 built
-the frozen RTL of commit 97e0174 (`runs/rtl_freeze.rst`) with the flow of commit 62fd61d, from a clean
-clone, with `SIGNOFF_ARGS=--record make signoff THREADS=4`; one stray kill stopped it at the global-route
-stage's second session, which was run again with the Makefile's command before `make signoff_built`
-carried the same build on (`runs/run010_clock_rebalance.rst`). Every figure below comes from run 010. The
-die is 222.912 x 146.880 um (core = die, 32,741.3 um2).
+**Release 1.0 is commit 2ad72a5, and the block is signed off in its run.** Run 012 built that commit from
+a clean clone with `SIGNOFF_ARGS=--record make signoff THREADS=4`, without a stop, from the frozen RTL of
+commit 97e0174 (`runs/rtl_freeze.rst`) to the last project check. The whole `signoff run` gives **SIGNOFF
+PASS** (29 checks passed, none failed), including the rebuilt check, which found the six committed views in
+`views/` equal to the ones the run built. Every one of the project's own checks passes and every failing
+demonstration fails as intended, so `signoff/pending` is empty (`runs/run012_release.rst`).
 
-This commit keeps run 010's flow for every stage up to the final database. Ordering the scan chains by clock
-leaf (commit 2b87ce5) is off unless `make SCAN_ORDER=1` turns it on, and with it the rule that kept lockup
-latches at DLLx1 is withdrawn. Run 011, the first run with both, was stopped at global route by three
-late SRAM clock pins, traced since to the route of the tree's root net (`runs/run011_scan_order_groute.rst`). The rebalance change of commit 1ee4dd7 only orders the moves inside
-a round, and run 010's rounds only added stages. The views stage now stamps each view without a date and
-obstructs the layers above M7 only over the keep-out. The hand-off views in `views/` were written by this
-commit's views stage from run 010's final database.
+Run 012 repeats run 010, which built the same flow (commit 62fd61d) but was interrupted once. The detailed
+route, the ECO and the final database of the two runs are identical byte for byte, so every figure below is
+run 012's and equals run 010's. The die is 222.912 x 146.880 um (core = die, 32,741.3 um2).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS | 888.9 ps with 5% OCV, 3% uncertainty | func +15.4 ps, shift +123.9 ps (sign-off) | run 010 |
-| Hold at SS, TT and FF | no violation | func +30.3 / +17.6 / +7.4 ps, shift +30.3 / +17.6 / +7.4 ps (sign-off) | run 010 |
-| Hold margin for the chip's flat timing (plan) | at least 5 ps, every corner, both modes | worst 7.4 ps at FF in both modes, into the g_lane[3] table's write data (sign-off and `make check_hold_margin`) | run 010 |
-| Clock skew per domain, SRAM pins included | at most 80 ps | core_clk 59.5 / 55.4 / 53.6 ps at SS / TT / FF; axi_clk 7.9, obs_clk 16.6, tx_clk 27.8 at SS (`make check_clock_tree`) | run 010 |
-| Insertion delay per functional domain | at most 350 ps | latest 328.3 ps (axi_clk, SS); core_clk 319.8 ps latest at SS (`make check_clock_tree`) | run 010 |
-| SRAM clock lead at FF (plan) | at least 0 ps for each of the 16 macros | 5.0 to 15.5 ps (`make check_clock_tree`) | run 010 |
-| axi_clk minus core_clk mean insertion (plan) | reported | 36.5 / 24.6 / 17.0 ps at SS / TT / FF | run 010 |
-| Hold buffers and delay cells | under 10% of cell area | 8.69% (11,846 cells, 863.6 um2), scan shift 63.6% of it (`make check_hold_repair`) | run 010 |
-| SLVT cells | at most 28% | 2.45% (1,761 of 71,751 cells) on the final netlist (`make check_design_shares`) | run 010 |
-| Slew and clock-pin slew | 320 ps, 60 ps | no pin over; worst 310 ps and 52.0 ps (sign-off electrical and clocks checks) | run 010 |
-| Scan chains | eight, within 10 flops, lockups between trees | 1,210 to 1,211 flops, 4 lockups; all eight flushed intact (`make check_scan_shift`) | run 010 |
-| Starting utilization | 54% | 53.3% at the floorplan, 61% at global route | run 010 |
-| Routing | no marker, no overflow | no overflow; 0 router markers; sign-off routing, DRC and LVS pass | run 010 |
-| Static IR drop | 2% per rail | VDD 0.88%, VSS 0.70% (sign-off ir check) | run 010 |
-| Power | reported | 73.6 mW on the workload at TT (sign-off power check), 49.0 mW of it in the macros | run 010 |
-| Cells | about 58,000 at synthesis (plan) | 57,648 at synthesis; 71,751 placed with tree, buffers and hold cells | run 010 |
-| Measurement time | at most 8,224 core cycles | 8,205 (`bench_measure_cycles`, sign-off goals check) | run 010 |
-| Coverage | 90% of lines and branches | 98.6% of lines, 97.0% of branches (sign-off coverage check) | run 010 |
-| Mutants | sign-off's bars | 30 of 30 caught, 18 of 20 control mutants | run 010 |
+| Setup at SS | 888.9 ps with 5% OCV, 3% uncertainty | func +15.4 ps, shift +123.9 ps (sign-off) | run 012 |
+| Hold at SS, TT and FF | no violation | func +30.3 / +17.6 / +7.4 ps, shift +30.3 / +17.6 / +7.4 ps (sign-off) | run 012 |
+| Hold margin for the chip's flat timing (plan) | at least 5 ps, every corner, both modes | worst 7.4 ps at FF in both modes, into the g_lane[3] table's write data (sign-off, and `make check_hold_margin` of commit 8950145 on run 012's database; the release's own check read shift FF +12.0 ps) | run 012 |
+| Clock skew per domain, SRAM pins included | at most 80 ps | core_clk 59.5 / 55.4 / 53.6 ps at SS / TT / FF; axi_clk 7.9, obs_clk 16.6, tx_clk 27.8 at SS (`make check_clock_tree`) | run 012 |
+| Insertion delay per functional domain | at most 350 ps | latest 328.3 ps (axi_clk, SS); core_clk 319.8 ps latest at SS (`make check_clock_tree`) | run 012 |
+| SRAM clock lead at FF (plan) | at least 0 ps for each of the 16 macros | 5.0 to 15.5 ps (`make check_clock_tree`) | run 012 |
+| axi_clk minus core_clk mean insertion (plan) | reported | 36.5 / 24.6 / 17.0 ps at SS / TT / FF | run 012 |
+| Hold buffers and delay cells | under 10% of cell area | 8.69% (11,846 cells, 863.6 um2), scan shift 63.6% of it (`make check_hold_repair`) | run 012 |
+| SLVT cells | at most 28% | 2.45% (1,761 of 71,751 cells) on the final netlist (`make check_design_shares`) | run 012 |
+| Slew and clock-pin slew | 320 ps, 60 ps | no pin over; worst 310 ps and 52.0 ps (sign-off electrical and clocks checks) | run 012 |
+| Scan chains | eight, within 10 flops, lockups between trees | 1,210 to 1,211 flops, 4 lockups; all eight flushed intact (`make check_scan_shift`) | run 012 |
+| Starting utilization | 54% | 53.3% at the floorplan, 61% at global route | run 012 |
+| Routing | no marker, no overflow | no overflow; 0 router markers; sign-off routing, DRC and LVS pass | run 012 |
+| Static IR drop | 2% per rail | VDD 0.88%, VSS 0.70% (sign-off ir check) | run 012 |
+| Power | reported | 73.6 mW on the workload at TT (sign-off power check), 49.0 mW of it in the macros | run 012 |
+| Cells | about 58,000 at synthesis (plan) | 57,648 at synthesis; 71,751 placed with tree, buffers and hold cells | run 012 |
+| Measurement time | at most 8,224 core cycles | 8,205 (`bench_measure_cycles`, sign-off goals check) | run 012 |
+| Coverage | 90% of lines and branches | 98.6% of lines, 97.0% of branches (sign-off coverage check) | run 012 |
+| Mutants | sign-off's bars | 30 of 30 caught, 18 of 20 control mutants | run 012 |
 
 ## Closed and open
 
 Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the review table
 (`doc/design_review.rst`, rows 19 to 26 for the plan's changes after run 009), the integration notes
-(`doc/integration.rst`, with run 010's figures), the reference model and its generated cases, the
+(`doc/integration.rst`, with run 010's figures, which run 012 repeats), the reference model and its generated cases, the
 full RTL at four lanes (frozen), the self-checking testbench, constraints for `func` and `shift`, and the
 flow from synthesis to GDS and hand-off views. The global-route stage now rebalances the clock trees on
 global-route parasitics, trims SRAM leads under 0 ps and repairs shift hold in a session of its own; that
 took core_clk skew at SS from 89.1 ps (run 009) to 59.5 ps routed. The lane count stays at four and the
 planned size is about 58,000 cells at synthesis, with the count per unit in the plan. The project's checks
-on run 010 all pass: floorplan, scan flush (8 of 8 chains), reset unknowns (1,098 checks), clock tree, hold
+on run 012 all pass: floorplan, scan flush (8 of 8 chains), reset unknowns (1,098 checks), clock tree, hold
 repair, hold margin and design shares, and each was seen to fail on its planted fault in the same build
-(`runs/run010_clock_rebalance.rst` lists the demonstrations). CI passed on commits 62fd61d and 0310601.
+(`runs/run012_release.rst`). The hand-off views are committed and rebuilt equal. CI passed on commit
+2ad72a5, the release.
 
 Open or weak:
 
-- No release 1.0 yet (see below).
-- Placement repair sized one lockup latch, scan_lockup_7_3, to DLLx2 in run 010; the other three are DLLx1.
+- Placement repair sized one lockup latch, scan_lockup_7_3, to DLLx2 in run 012; the other three are DLLx1.
 - Hold cells grew from 6.09% (run 009) to 8.69% of cell area, since func hold is now repaired with 16 ps of
   margin and shift hold again at global route; 63.6% of them are on scan shift paths. Ordering the chains by
   clock leaf halved them in a trial on run 009's tree (`runs/scan_reorder_trial.rst`). Its first full run
@@ -75,39 +70,53 @@ Open or weak:
 - The clock gates of record banks 4, 6 and 7 hang directly on the register tree's root net, so their SRAM
   leads depend on how global route happens to route that net. In run 011 it took 248.5 um against 168.7 um
   in run 010 and put the three pins about 50 ps late; the scan order was ruled out as the cause
-  (`runs/run011_scan_order_groute.rst`). Tapping those gates on a nearby buffer is the fix at the source
-  and is untried.
+  (`runs/run011_scan_order_groute.rst`). A trial that tapped each gate only near its driver, or through
+  repeaters of its own, held banks 4 and 6 but left bank 7 on the root net below 0 ps after the rebalance,
+  so it was not kept (`runs/sram_tap_trial.rst`).
 - The axi_clk to core_clk mean difference read 20.2 / 12.2 / 6.7 ps on global-route parasitics and 36.5 /
   24.6 / 17.0 ps routed, so the chain search works from figures that the routed wires do not keep. Both
   crossing directions pass sign-off with hold at least +7.4 ps.
 - The flow's shift hold sessions read the shift constraints with scan_en held at 1, under which the timer
   passes no clock edge through a clock gate, so they never see the gated registers or the SRAM pins in
-  shift (9,814 endpoints in run 010). Those paths share their trees with func, whose repair covers them:
+  shift (9,814 endpoints in run 010's database, which run 012 repeats). Those paths share their trees with func, whose repair covers them:
   sign-off reads shift hold of +7.4 ps at FF. The hold-margin check had the same blind spot and read
-  +12.0 ps there; it now frees scan_en in shift (`runs/shift_hold_check.rst`).
+  +12.0 ps there, also in the release's run 012; since commit 8950145 it frees scan_en in shift
+  (`runs/shift_hold_check.rst`).
 - scan_clk's mean arrival at its registers is 374.4 ps after its port at SS in shift (sign-off). The
   plan holds the 350 ps insertion to each functional domain, since shift runs at 100 MHz through all four
   trees, and no check judges the shift clock's insertion.
-- The bench's six runs take 41.6 s of CPU on a quiet machine and 48 s in run 010's sign-off, against
+- The bench's six runs take 41.6 s of CPU on a quiet machine and 46 s in run 012's sign-off, against
   sign-off's 40 s. 89% of the simulated time is set by the scenarios and 84% of the CPU goes to the block's
   own evaluation (`runs/bench_cpu_time.rst`); no change was made.
 - An ECO that adds cells still runs the detailed router over the whole block (about 70 minutes of its first
   pass on 4 threads, 21 GB). Routing only the touched nets from the DEF, with the other nets held as
   special wiring, took 6.8 minutes but left four M2 shorts (`runs/eco_route_cost.rst`). Run 010's ECO made
-  one threshold swap in place and routed nothing.
-- The global-route stage's func session, whose hold repair is most of it, took 47 minutes in run 010.
+  one threshold swap in place and routed nothing, as did run 012's.
+- The global-route stage's func session, whose hold repair is most of it, took 47 minutes in run 010 and 41 in run 012.
 - Two mutants of the control draw survive (105, 109), argued unreachable in `doc/verification.rst`.
 - scan_clk is never toggled by the functional bench; the scan path is covered by the project's flush of
   the final netlist only.
 
 ## Release
 
-There is no release 1.0 yet. The hand-off views (Liberty at SS, TT and FF, the LEF abstract and the SDC of
-`func` and `shift`) are committed in `views/` and named under `[[rebuilt]]` in `signoff/zircon_dpd.toml`,
-so that sign-off compares them with the views that `make views` builds. This commit becomes release 1.0
-once its own clean `make signoff` gives SIGNOFF PASS, rebuilds those views equal and passes every project
-check. `signoff run signoff/zircon_dpd.toml --release` passed on run 010's build (29 checks passed) before
-any view was listed.
+Release 1.0 is commit 2ad72a5 (tag `v1.0`). Its clean `make signoff` is run 012, and this README reports
+that run.
+
+- Signed off for: one `zircon_dpd` block on ASAP7, placed four times on the chip, with core_clk at 1.125 GHz,
+  axi_clk at 562.5 MHz, obs_clk at 500 MHz, tx_clk at 750 MHz and scan_clk at 100 MHz in shift, setup at SS
+  and hold at SS, TT and FF in `func` and `shift`, with 5 ps of hold margin left for the chip's flat timing.
+- Handed over: the Liberty views at SS, TT and FF, the LEF abstract and the SDC of `func` and `shift`, all
+  committed in `views/`, and the GDS, netlist, SPEF, hold-repair report and worst paths, which
+  `make views` builds from the same run. `doc/integration.rst` is the user guide for them.
+- Still open: the items in the list above. None fails a target of the specification; the bench's CPU time
+  (46 s) is over sign-off's 40 s guidance, which sign-off notes without failing. The SRAMs have typical
+  views only, so figures that rest on them are estimates.
+
+The commits after 2ad72a5 change the hold-margin check and its failing demonstrations, a Makefile comment,
+the documents and the run records, and nothing that builds the database or the views.
+
+`signoff run signoff/zircon_dpd.toml --release` on run 012's build gives SIGNOFF PASS: 30 checks passed,
+the record among them (16 figures within 2% of `runs/signoff.csv`).
 
 ## Tools
 
