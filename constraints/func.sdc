@@ -45,30 +45,40 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Port budgets from the mean clock arrival at the registers
+# Each budget is set against the register whose clock arrival is nearest the mean, and that register is chosen
+# once, when the budget is set, on the parasitics that the session holds then. A flow session after the tree
+# sets ::port_budgets_deferred, reads this file, estimates or reads its parasitics and then calls
+# apply_port_budgets. Read before any parasitics, the choice fell on a register 26 ps later than the mean at FF
+# in trial 015's shift session, whose repair then passed scan_in hold paths that read -14.9 ps once routed.
 source /opt/signoff/sdc.tcl
+proc ::apply_port_budgets {} {
 
-# Observation input
-set obs_clock [at_mean_arrival obs_clk]
-set obs_inputs [get_ports {obs_data* obs_valid obs_marker}]
-set_input_delay {*}$obs_clock -max 800 $obs_inputs
-set_input_delay {*}$obs_clock -min 0 $obs_inputs
+  # Observation input
+  set obs_clock [at_mean_arrival obs_clk]
+  set obs_inputs [get_ports {obs_data* obs_valid obs_marker}]
+  set_input_delay {*}$obs_clock -max 800 $obs_inputs
+  set_input_delay {*}$obs_clock -min 0 $obs_inputs
 
-# Coefficient port
-set tx_clock [at_mean_arrival tx_clk]
-set_input_delay {*}$tx_clock -max 667 [get_ports coef_ready]
-set_input_delay {*}$tx_clock -min 0 [get_ports coef_ready]
-set coef_outputs [get_ports {coef_valid coef_index* coef_data*}]
-set_output_delay {*}$tx_clock -max 667 $coef_outputs
-set_output_delay {*}$tx_clock -min 0 $coef_outputs
+  # Coefficient port
+  set tx_clock [at_mean_arrival tx_clk]
+  set_input_delay {*}$tx_clock -max 667 [get_ports coef_ready]
+  set_input_delay {*}$tx_clock -min 0 [get_ports coef_ready]
+  set coef_outputs [get_ports {coef_valid coef_index* coef_data*}]
+  set_output_delay {*}$tx_clock -max 667 $coef_outputs
+  set_output_delay {*}$tx_clock -min 0 $coef_outputs
 
-# Register port and interrupt
-set axi_clock [at_mean_arrival axi_clk]
-set axi_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
-set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid irq}]
-set_input_delay {*}$axi_clock -max 800 $axi_inputs
-set_input_delay {*}$axi_clock -min 0 $axi_inputs
-set_output_delay {*}$axi_clock -max 800 $axi_outputs
-set_output_delay {*}$axi_clock -min 0 $axi_outputs
+  # Register port and interrupt
+  set axi_clock [at_mean_arrival axi_clk]
+  set axi_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
+  set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid irq}]
+  set_input_delay {*}$axi_clock -max 800 $axi_inputs
+  set_input_delay {*}$axi_clock -min 0 $axi_inputs
+  set_output_delay {*}$axi_clock -max 800 $axi_outputs
+  set_output_delay {*}$axi_clock -min 0 $axi_outputs
+}
+if {![info exists ::port_budgets_deferred] || !$::port_budgets_deferred} {
+  apply_port_budgets
+}
 
 # Reset inputs
 # Each reset is asynchronous and enters only reset synchronizers, so it is bounded by one core_clk period from the

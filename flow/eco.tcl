@@ -7,7 +7,7 @@ source flow/timing_report.tcl
 load_libraries $corners_all
 read_db $build_dir/8_route.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc_deferred constraints/func.sdc
 set_flow_parasitics
 set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]
@@ -19,23 +19,28 @@ set block [ord::get_db_block]
 foreach corner $corners_all {
   read_spef -corner $corner $build_dir/eco_before.spef
 }
+set_port_budgets
 report_corner_slacks $report_dir/9_eco_before.txt $corners_all
 
 # Count the endpoints to mend
-# Hold counts below the plan's 5 ps margin, which the chip's flat timing of four placements needs.
+# Hold counts below the plan's 5 ps margin, which the chip's flat timing of four placements needs. Setup
+# counts below 20 ps: the routed setup at SS is to stay at release 1.0's +15.4 ps or more, and the ECO's own
+# route of the touched nets takes a few picoseconds. In trial 015 the routed design held setup at SS by one
+# endpoint at +7.0 ps, with the next at +24.3, and an ECO that acted only below 0 ps left it there.
 set hold_floor_ps 5.0
+set setup_floor_ps 20.0
 proc failing_endpoints {} {
-  global corners_all hold_floor_ps
+  global corners_all hold_floor_ps setup_floor_ps
   set count 0
   foreach corner $corners_all {
-    foreach {delay floor} [list max 0 min $hold_floor_ps] {
+    foreach {delay floor} [list max $setup_floor_ps min $hold_floor_ps] {
       incr count [llength [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max $floor]]
     }
   }
   return $count
 }
 set failing [failing_endpoints]
-puts "eco: $failing endpoints over all corners fail setup or hold under $hold_floor_ps ps before the ECO"
+puts "eco: $failing endpoints over all corners have setup under $setup_floor_ps ps or hold under $hold_floor_ps ps before the ECO"
 
 # Lock the placed cells
 # Only the cells that repair adds or resizes may then move in legalization.
@@ -81,11 +86,11 @@ puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violat
 report_check_types -max_slew -max_capacitance -violators > $report_dir/9_eco_electrical.txt
 set_case_analysis 0 [get_ports test_mode]
 
-# Repair setup, then hold with a margin for the rerouted wires
+# Repair setup to its floor, then hold with a margin for the rerouted wires, keeping the setup floor
 if {$failing > 0} {
-  repair_timing -setup -repair_tns 100 -max_utilization 85 -verbose
+  repair_timing -setup -setup_margin $setup_floor_ps -repair_tns 100 -max_utilization 85 -verbose
   hold_guard 1
-  if {[catch {repair_timing -hold -hold_margin [expr {$hold_floor_ps + 2}] -max_buffer_percent 5 -max_utilization 85 -verbose} message]} {
+  if {[catch {repair_timing -hold -hold_margin [expr {$hold_floor_ps + 2}] -setup_margin $setup_floor_ps -max_buffer_percent 5 -max_utilization 85 -verbose} message]} {
     puts "eco: hold repair stopped: $message"
   }
   hold_guard 0
@@ -183,4 +188,4 @@ foreach corner $corners_all {
 }
 report_stage 9_eco
 report_corner_slacks $report_dir/9_eco_after.txt $corners_all
-puts "eco: [failing_endpoints] endpoints over all corners fail setup or hold under $hold_floor_ps ps after the ECO"
+puts "eco: [failing_endpoints] endpoints over all corners have setup under $setup_floor_ps ps or hold under $hold_floor_ps ps after the ECO"

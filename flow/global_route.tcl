@@ -9,7 +9,7 @@ source flow/zircon_dpd/clock.tcl
 load_libraries $corners_all
 read_db $build_dir/6_repair.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc_deferred constraints/func.sdc
 set_flow_parasitics
 set_dont_use $dont_use_cells
 
@@ -54,6 +54,9 @@ assign_ndr -ndr clock_double_spacing -all_clocks
 pin_access
 global_route -resistance_aware -congestion_report_file $report_dir/7_groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Set the port budgets on the first global route's parasitics, against the registers nearest the mean then
+set_port_budgets
 report_stage 7_groute_first
 report_clock_trees $report_dir/7_groute_clock_first.txt $clock_trees $corners_all
 report_sram_leads $report_dir/7_groute_sram_first.txt $sram_lead_corner

@@ -13,12 +13,7 @@ source flow/timing_report.tcl
 load_libraries $corners_all
 read_db $build_dir/7_groute_func.odb
 set ::clock_tree_built 1
-read_sdc constraints/shift.sdc
-
-# Free scan_en
-# With scan_en held at 1 the timer passes no clock edge through a clock gate, so shift repair would leave out
-# the gated registers and the SRAM pins, which sign-off times. Freed, the gates pass scan_clk.
-unset_case_analysis [get_ports scan_en]
+read_sdc_deferred constraints/shift.sdc
 set_flow_parasitics
 set_dont_use $dont_use_cells
 
@@ -32,6 +27,14 @@ dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 estimate_parasitics -global_routing
+
+# Free scan_en
+# With scan_en held at 1 the timer passes no clock edge through a clock gate, so shift repair would leave out
+# the gated registers and the SRAM pins, which sign-off times. Freed, the gates pass scan_clk. The port
+# budgets are set before, with scan_en held as the constraints hold it, as the hold-margin check and sign-off
+# set them.
+set_port_budgets
+unset_case_analysis [get_ports scan_en]
 report_corner_slacks $report_dir/7_groute_shift_before.txt $corners_all
 
 # Repair hold at every corner

@@ -10,13 +10,15 @@ load_libraries $corners_all
 read_db $build_dir/$::env(REPAIR_FROM).odb
 
 # Time with the built tree
-# The port budgets follow the mean arrival of the built tree, so the constraints are read with the flag set.
+# The port budgets follow the mean arrival of the built tree, so the constraints are read with the flag set,
+# and the budgets are set once the placement parasitics are estimated.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc_deferred constraints/func.sdc
 source flow/spares.tcl
 set_flow_parasitics
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
+set_port_budgets
 
 # Free the scan enable
 # Functional mode holds scan_en low, which leaves every shift path untimed. Freeing it here lets hold repair
