@@ -261,9 +261,64 @@ In shift the latest sinks at SS were 343.1 ps for core_clk, 319.9 for axi_clk, 2
 for tx_clk, against release 1.0's 416.1 and 376.9 ps for the first two. The other project checks and
 sign-off were not run on it.
 
+Trial 015 routed: project checks, the shift port hold miss and the setup endpoint
+-------------------------------------------------------------------------------
+
+Two more project checks were run on trial 015's final database. ``make check_design_shares`` passed (hold
+cells 5.78% of the cell area, SLVT 2.68% of the cells, spare cells 900 and 101.3 um2 in neither share, eight
+chains of 1,210 or 1,211 flops, four lockup latches). ``make check_hold_margin`` failed in shift::
+
+   func   ss         33.0  ok      u_sequencer/bin_index[60]$_DFF_P_/QN   u_record/g_bank[7].u_bank/write_data_held[60]$_DFF_P_/SI
+   func   ff          5.6  ok      u_sequencer/bin_index[60]$_DFF_P_/QN   u_record/g_bank[7].u_bank/write_data_held[60]$_DFF_P_/SI
+   shift  ss          1.6  below   scan_in[7]                             u_jacobian/store_valid[2]$_SDFF_PN0_/SI
+   shift  tt         -6.2  below   scan_in[7]                             u_jacobian/store_valid[2]$_SDFF_PN0_/SI
+   shift  ff        -11.4  below   scan_in[7]                             u_jacobian/store_valid[2]$_SDFF_PN0_/SI
+
+The misses are the new minimum input delay of 0 in shift, on paths from the scan_in ports to the chains'
+first flops: at FF the port's delay is set against the register nearest the mean scan_clk arrival
+(``u_regs/access_data[26]``, an axi_clk-tree register at 181.5 ps), and chain 7's first flop is a core_clk
+register at 234.7 ps, so the port's 46 ps of input buffers falls short by 11.4 ps. The global-route
+shift session had read this path at +13.4 ps at FF and left it. The cause is the order of that session:
+it read the constraints before any parasitics, and the budgets' reference register, which sign-off's port
+budget procedure chooses once when the budget is set, was chosen on bare pins. It fell on
+``u_capture/entry[46]``, 26 ps later than the mean once the global-route parasitics were loaded. The same
+global-route database with the parasitics estimated first reads the path at -12.3 ps at FF (reference
+``u_regs/bin_index[123]``), 2.6 ps from the routed -14.9 ps of a three-corner session on the final
+database. Every session after the tree (repair, both shift sessions, global route, ECO) had the same
+order. Commit 513149d defers the port budgets in those sessions until their parasitics are estimated or
+read; sign-off, the checks and the final stage read the constraints as before.
+
+The setup endpoint was traced on the same two databases at SS. Its launching flop,
+``g_lane[1].u_lane/sin_fifth[1]`` (SDFHx1), drives its QN net of two loads, whose capacitance the global
+route estimated at 17.0 fF (slew 218.6 ps) and the routed extraction reads at 24.5 fF (slew 316.3 ps). The
+data path took 48.6 ps more (the flop's output 31.2 ps and the inverter behind it 33.0 ps, for the slower
+edge; the rest of the path 15.6 ps less), and the two clock arrivals gave back 6.6 ps, so the path went from
++49.0 to +7.0 ps. At global route the path had +49.0 ps, above the stage's 25 ps margin, so no repair
+touched the x1 flop. The ECO now mends setup below 20 ps (release 1.0's routed +15.4 ps and the ECO
+route's own loss). On trial 015's routed database that ECO (the stage of commit 513149d, run by hand on a copy of the
+routed database) found this one endpoint, swapped one cell's threshold flavour for it, and inserted one
+hold buffer for the FF endpoint at +5.6 ps, under the repair's 7 ps. Two nets went back to the router,
+which walked the whole block twice (44 minutes at 14 threads, 27.8 GB at its peak) to 0 violations::
+
+   eco: 1 endpoints over all corners have setup under 20.0 ps or hold under 5.0 ps before the ECO
+   [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   eco: 2 nets to route again
+   eco: 0 violations after detailed routing
+   timing: ss   setup       26.9          0.0         0
+   timing: ss   hold        36.4          0.0         0
+   timing: tt   hold        21.6          0.0         0
+   timing: ff   hold         7.7          0.0         0
+
+Setup at SS went from +7.0 to +26.9 ps and hold at FF from +5.6 to +7.7 ps, on the ECO stage's own
+extraction. The shift port misses above are not in this session, which times func only; the deferred port
+budgets mend them at the global-route shift session.
+
 Not done
 --------
 
-The routed setup floor is missed in trial 015 by one endpoint, whose detailed-route loss is still to be traced. The hold classes with the
-check on a routed build, the routed shift clock check and sign-off are still to come for release 1.1. Trial 015's tree stage measured the tap-buffered leads inside its tap loop, which the
+Trial 015's routed setup floor was missed by one endpoint, now traced (a weak flop's output net, 44% more
+capacitance routed than estimated) and mended by the ECO's setup floor of 20 ps. The hold classes with the
+check on a routed build and sign-off are still to come for release 1.1, from run 018, the first full run of
+commit 513149d's flow. Trial 015's tree stage measured the tap-buffered leads inside its tap loop, which the
 committed tree stage no longer does; the connections it makes are the same.

@@ -83,13 +83,20 @@ margin; trial 017 left them to the shift session and took the scan-shift hold ce
 loads, not the check), with every SI pin at +12.0 ps or more in func at FF. The flow now does that. Trial 015
 was routed at the end of the session (0 violations): detailed route took 18.1 ps from its worst setup
 endpoint, against 9.5 ps in run 012, and setup at SS read +7.0 ps on the ECO stage's extraction, under
-release 1.0's +15.4 ps, with hold at +5.6 ps or more. One endpoint holds it (a lane 1 multiply-accumulate
-row at +7.0 ps, the next at +24.3 ps), and its loss is not yet traced. The clock-tree check passed on it in
-both modes: SRAM leads at FF 7.5 ps or more, core_clk skew 66.4 ps at SS, and shift insertion at SS 343.1 ps
-for core_clk and 319.9 ps for axi_clk (release 1.0: 416.1 and 376.9 ps). Still to come: that endpoint, then release 1.1's clean `make signoff`. Until then `make signoff` on
-the committed flow is expected to fail the project checks that hold release 1.1's goals, as run 012's
-database does (the hold-repair check reads 8.69% against 6.0%, and the shift clock check reads 416.1 ps at
-SS for core_clk against 350 ps).
+release 1.0's +15.4 ps, with hold at +5.6 ps or more. One endpoint held it (a lane 1 multiply-accumulate
+row at +7.0 ps, the next at +24.3 ps): its launching x1 flop's output net read 44% more capacitance routed
+than at global route. The ECO stage now mends setup under 20 ps; on a copy of trial 015's routed database
+it took setup at SS to +26.9 ps and hold at FF to +7.7 ps, 0 violations after a 44-minute reroute. The
+clock-tree check passed on trial 015 in both modes: SRAM leads at FF 7.5 ps or more, core_clk skew 66.4 ps
+at SS, and shift insertion at SS 343.1 ps for core_clk and 319.9 ps for axi_clk (release 1.0: 416.1 and
+376.9 ps). Its hold-margin check failed in shift (-11.4 ps at FF, from scan_in[7] to its chain's first
+flop): every session after the tree read the constraints before its parasitics, so the port budgets'
+reference register, chosen when a budget is set, was chosen on bare pins, 26 ps later than the mean, and
+the global-route repair read that path at +13.4 ps. Since commit 513149d those sessions set the port
+budgets after their parasitics; the same database then reads the path at -12.3 ps, where the repair sees it
+(`runs/run015_release11_groute.rst`). Run 018, the first full `make signoff` of that commit's flow, is the
+next step; until a release run passes, `make signoff` on the committed flow is expected to fail the
+rebuilt views, which are release 1.0's.
 
 ## Closed and open
 
