@@ -347,6 +347,106 @@ The Liberty views are written from a copy of the func constraints without set_dr
 every arc, and with one corner per session, because several corners give every view the slow corner's
 clock-to-output. In the hold-repair report a cell that serves several classes counts in each.
 
+Spare cells
+-----------
+
+From release 1.1 on, the block carries spare cells for a metal-only ECO: about 1% of its standard-cell area
+(900 cells, 101.3 um2, 1.14% at the repair stage of run 018) in 25 clusters on a grid of about 30 um, in
+every tile of 31.8 x 29.4 um that the macro rows and the keep-out leave room for. Each input is tied off
+through a TIEHI or TIELO cell of its own cluster (the NOR2 inputs high, every other input low) and each
+output is open. The cells are fixed and dont_touch, so no repair or legalization moves or resizes them,
+and the spare flop is on no scan chain and no clock tree: its clock input is tied low like the rest. The
+scan check names the spare flops and fails on any other flop off the chains. ``zircon_dpd_spare_cells.txt``
+in the views lists every spare cell with its master and its lower-left corner in the block's own
+coordinates (orientation N). The clusters:
+
+.. Printed by scripts/spare_table.py from run 018's reports/spare_cells.txt. Do not edit.
+
+25 clusters, 900 cells. Every cluster holds the same cells:
+4 AO22x1_ASAP7_75t_L, 4 AO22x2_ASAP7_75t_L, 1 BUFx8_ASAP7_75t_L, 1 DFFHQNx1_ASAP7_75t_L, 4 INVx1_ASAP7_75t_L, 4 INVx4_ASAP7_75t_L, 4 NAND2x1_ASAP7_75t_L, 4 NAND2x2_ASAP7_75t_L, 4 NOR2x1_ASAP7_75t_L, 4 NOR2x2_ASAP7_75t_L, 1 TIEHIx1_ASAP7_75t_L, 1 TIELOx1_ASAP7_75t_L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Lower-left corners, x (um)
+     - Lower-left corners, y (um)
+   * - spare_00
+     - 205.146 to 209.304
+     - 13.230 to 16.200
+   * - spare_01
+     - 14.634 to 17.064
+     - 43.200 to 44.550
+   * - spare_02
+     - 45.414 to 50.328
+     - 44.010 to 46.440
+   * - spare_03
+     - 77.706 to 82.674
+     - 44.010 to 46.170
+   * - spare_04
+     - 109.080 to 114.534
+     - 44.010 to 45.900
+   * - spare_05
+     - 142.020 to 146.772
+     - 44.010 to 46.980
+   * - spare_06
+     - 173.016 to 179.064
+     - 44.010 to 46.980
+   * - spare_07
+     - 200.610 to 203.850
+     - 41.310 to 45.900
+   * - spare_08
+     - 14.094 to 18.036
+     - 71.280 to 74.250
+   * - spare_09
+     - 46.494 to 49.626
+     - 71.280 to 74.790
+   * - spare_10
+     - 78.300 to 81.216
+     - 71.550 to 74.790
+   * - spare_11
+     - 109.080 to 113.400
+     - 71.820 to 75.330
+   * - spare_12
+     - 141.858 to 145.260
+     - 71.820 to 75.060
+   * - spare_13
+     - 173.178 to 177.174
+     - 71.820 to 74.520
+   * - spare_14
+     - 201.366 to 203.796
+     - 71.820 to 74.250
+   * - spare_15
+     - 14.634 to 17.820
+     - 100.980 to 102.600
+   * - spare_16
+     - 46.494 to 48.924
+     - 101.250 to 102.600
+   * - spare_17
+     - 77.760 to 82.404
+     - 100.440 to 102.600
+   * - spare_18
+     - 109.620 to 113.562
+     - 100.980 to 102.600
+   * - spare_19
+     - 140.886 to 146.178
+     - 99.900 to 102.600
+   * - spare_20
+     - 173.826 to 176.958
+     - 101.520 to 104.220
+   * - spare_21
+     - 201.042 to 203.904
+     - 100.980 to 104.760
+   * - spare_22
+     - 147.474 to 151.038
+     - 130.680 to 133.380
+   * - spare_23
+     - 173.664 to 176.958
+     - 130.950 to 133.380
+   * - spare_24
+     - 205.146 to 209.250
+     - 130.680 to 133.920
+
 Power
 -----
 

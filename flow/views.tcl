@@ -6,7 +6,7 @@ set view_dir $build_dir/views
 file mkdir $view_dir
 
 # Stamp each committed view with its generator, without a date, so that a rebuilt view equals it
-set stamp "Written by flow/views.tcl (make views) in the sign-off run of zircon_dpd release 1.0"
+set stamp "Written by flow/views.tcl (make views) in the sign-off run of zircon_dpd release 1.1"
 
 # Load one corner only
 # With several corners loaded, every view gets the slow corner's clock-to-output, which hides hold at the top.
@@ -126,6 +126,15 @@ set channel [open $view_dir/zircon_dpd.lef w]
 puts -nonewline $channel [join [concat [list "# $stamp"] $kept] "\n"]
 close $channel
 puts "views: layers above $max_routing_layer obstructed at the keep-out only"
+# The spare cells' list, for metal-only ECOs at the chip
+set source [open $report_dir/spare_cells.txt]
+set listing [read $source]
+close $source
+set copy [open $view_dir/zircon_dpd_spare_cells.txt w]
+puts $copy "# $stamp, from reports/spare_cells.txt of the repair stage (flow/spares.tcl)"
+puts -nonewline $copy $listing
+close $copy
+puts "views: $view_dir/zircon_dpd_spare_cells.txt"
 foreach {file target} {final.gds zircon_dpd.gds final.v zircon_dpd.v final.spef zircon_dpd.spef reports/hold_repair.txt zircon_dpd_hold_repair.txt reports/final_corners.txt zircon_dpd_slacks.txt} {
   file copy -force $build_dir/$file $view_dir/$target
   puts "views: $view_dir/$target"

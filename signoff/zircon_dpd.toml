@@ -94,3 +94,7 @@ built = "build/zircon_dpd/views/zircon_dpd.lef"
 [[rebuilt]]
 committed = "views/zircon_dpd_*.sdc"
 built = "build/zircon_dpd/views/zircon_dpd_*.sdc"
+
+[[rebuilt]]
+committed = "views/zircon_dpd_spare_cells.txt"
+built = "build/zircon_dpd/views/zircon_dpd_spare_cells.txt"
