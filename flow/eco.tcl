@@ -159,8 +159,42 @@ if {[dict size $touched] > 0} {
   # 6 threads), so it takes the 14 threads of the routing stage, fixed for the same reason.
   set_thread_count 14
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-M6
-  detailed_route -output_drc $report_dir/9_eco_drc.rpt -verbose 1
-  puts "eco: [detailed_route_num_drvs] violations after detailed routing"
+
+  # Route again where a kept wire loses its pin access
+  # In run 018 the router stopped seven minutes into its first pass with DRT-1231 on the SE pin of a flop
+  # whose net the ECO had not touched (g_lane[0].u_lane/u_mac_i/carry_row[22]): a kept wire ended at a pin
+  # that had no access point once the new cells stood beside it. The router names one such pin each time, so
+  # each attempt takes the wires off the nets of the pins named so far and routes again, up to the limit.
+  set route_attempts_max 4
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/9_eco_drc.rpt -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {![llength $pins] || $attempt >= $route_attempts_max} {
+      error "eco: detailed route failed in attempt $attempt of $route_attempts_max: $message"
+    }
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]] eq "NULL"} {
+        error "eco: the router names pin $pin, which the design does not hold"
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        error "eco: the router names pin $pin, which has no signal net"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set touched [$net getName] $net
+      puts "eco: attempt $attempt stopped on $pin without access point; its net [$net getName] goes back to the router"
+    }
+  }
+  puts "eco: [detailed_route_num_drvs] violations after detailed routing in $attempt attempts"
 }
 
 # Check that every net keeps its wire
