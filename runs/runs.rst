@@ -240,7 +240,7 @@ measures the figure was not reached. Area is the standard-cell and macro area th
      - run015_release11_groute.rst
    * - trial 015
      - commit 97e0174; trial 014 with tap buffers from the trunk, spare cells, clock nets routed first, the chain search held to the shift limit, the adders' nets held in hold repair
-     - detailed route (0 violations) and ECO (nothing to mend); every SRAM lead 7.9 ps or more at the first global route
+     - detailed route (0 violations) and ECO (nothing to mend); every SRAM lead 7.9 ps or more at the first global route; later the ECO of 513149d on a copy of its routed database (+26.9 ps, hold +7.7 at FF, 0 violations)
      - +7.0 (ECO stage's extraction; +25.1 at global route)
      - 0.0
      - func +38.5 / +22.6 / +13.5, shift +30.4 / +22.6 / +12.0 (global-route stage)
@@ -268,3 +268,13 @@ measures the figure was not reached. Area is the standard-cell and macro area th
      - -
      - -
      - run015_release11_groute.rst
+   * - 018
+     - commit 97e0174; flow of commit 513149d from a clean clone (``make signoff``), resumed from the ECO stage at ca85123
+     - detailed route (0 violations); the ECO's router stopped on DRT-1231, the resumed ECO in progress; every SRAM lead 7.9 ps or more at the first global route
+     - +6.9 (ECO stage's extraction before the ECO; +25.1 at global route)
+     - 0.0
+     - func +31.2 / +17.0 / +3.9 before the ECO; shift +33.4 / +20.0 / +12.0 at global route
+     - 0
+     - 0 (detailed route)
+     - 19,422 (59%) at global route
+     - run018_release11_candidate.rst

@@ -94,9 +94,16 @@ flop): every session after the tree read the constraints before its parasitics, 
 reference register, chosen when a budget is set, was chosen on bare pins, 26 ps later than the mean, and
 the global-route repair read that path at +13.4 ps. Since commit 513149d those sessions set the port
 budgets after their parasitics; the same database then reads the path at -12.3 ps, where the repair sees it
-(`runs/run015_release11_groute.rst`). Run 018, the first full `make signoff` of that commit's flow, is the
-next step; until a release run passes, `make signoff` on the committed flow is expected to fail the
-rebuilt views, which are release 1.0's.
+(`runs/run015_release11_groute.rst`). Run 018, the first full `make signoff` of that commit's flow
+(`runs/run018_release11_candidate.rst`), routed to 0 violations with every SRAM lead at 7.9 ps or more at FF
+at the first global route, setup +25.1 ps at SS at global route and +6.9 ps routed before the ECO, and
+shift hold at global route +12.0 ps at FF with the scan_in paths repaired. Its ECO stopped in the router on a
+pin without access point (DRT-1231) on a net that it had not touched; the stage now takes such nets' wires
+off and routes again (commit ca85123), and run 018 was resumed from the ECO stage. Its figures after the
+ECO, its sign-off and the project checks are not in yet. It cannot be the release: its views cannot equal
+the committed ones (release 1.0's), so sign-off's rebuilt check fails in it by construction. The release
+is one more clean `make signoff`, of a commit that holds views written by this flow. Until then `make
+signoff` on the committed flow is expected to fail that rebuilt check.
 
 ## Closed and open
 
