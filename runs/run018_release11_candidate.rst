@@ -68,5 +68,71 @@ attempts; any other error still stops it.
 The resumed ECO
 ---------------
 
-(to come: the resumed ECO's attempts, its routed figures, the final stage, the views, sign-off and the
-project checks)
+The resumed ECO made the same repair (three threshold swaps, three hold buffers, six nets to route). The
+router stopped again on the same pin after seven minutes, the stage took the wires off its net (``net5653``,
+a branch of the scan_en tree) and routed again. The second attempt passed that point but did not converge:
+90 violations after its first pass and 24 from then on, unchanged through more than 60 passes::
+
+   eco: attempt 1 stopped on g_lane\[0\].u_lane/u_mac_i/carry_row\[22\]$_DFF_P_/SE without access point; its net net5653 goes back to the router
+   eco: 24 violations after detailed routing in 2 attempts
+   eco: 0 endpoints over all corners have setup under 20.0 ps or hold under 5.0 ps after the ECO
+
+The 24 are 11 shorts, 12 end-of-line keep-outs and one end-of-line spacing, most of them around lane 1's
+``cos_fifth[11]`` net (one of the setup endpoints' startpoints), the rest in ``u_sequencer`` and ``u_regs``.
+Trial 015's ECO, whose router did not stop, routed two nets to 0 violations. The second attempt ran in the
+session whose router had stopped, and its track assignment walked every net again; whether the stopped
+attempt left state behind that the second one could not clear has not been found. On the ECO stage's
+extraction the timing was met with margin::
+
+   ss   setup       27.1          0.0         0
+   ss   hold        31.2          0.0         0
+   tt   hold        17.1          0.0         0
+   ff   hold         7.2          0.0         0
+
+So run 018's final database carries 24 routing violations, and its sign-off routing and DRC checks are
+expected to fail. The run went on to the final stage, the views, sign-off and the project checks; their
+results are recorded below as they come.
+
+Shift hold after routing
+------------------------
+
+The ECO times func only. A probe on the routed database before the ECO (the ECO's own extraction, one
+corner per session, scan_en free, as the hold-margin check times it) read shift hold at FF::
+
+   path shift ff 2.8 u_obs_capture/storage[293]$_DFFE_PP_/QN -> u_capture/entry[33]$_DFFE_PP_/D
+   path shift ff 3.9 g_lane[1].u_lane/u_mac_i/accumulator[5]$_DFF_P_/QN -> u_update/partial_real[0]$_DFF_P_/SI
+   path shift ff 4.6 u_obs_capture/storage[297]$_DFFE_PP_/QN -> u_capture/entry[37]$_DFFE_PP_/D
+
+The second is one of the ECO's three hold endpoints (its SI check is the same in both modes). The first and
+third are the observation FIFO words into the capture entry registers, whose ends sit on the obs_clk and
+core_clk trees, both on scan_clk in shift. At the global-route shift session the first read +13.0 ps at FF,
+so it lost 10.2 ps to the routed wires, as run 009 lost 9.3 ps on the same kind of path. The plan's hold
+margin of 5 ps is therefore missed in shift at FF, though sign-off's 0 ps is met.
+
+The flow after commit 47f3b75 repairs the global-route shift session twice: first with 10 ps more hold
+uncertainty on the clock pins of the crossings' capture registers (the entry registers, the coefficient
+output registers and the synchronizers' first stages), their SI pins left out, then with the mode's own
+uncertainty on every endpoint. That session, run by hand on run 018's global-route database (its func session's output), added 402 cells
+in the first repair (294 endpoints) and 4 in the second, 406 in all against the 208 of run 018's own
+session, and ended at the same figures (+33.4 / +20.0 / +12.0 ps at SS / TT / FF), now with the crossings'
+capture registers at 22 ps or more of their mode's hold at global route. A first version that set the extra
+uncertainty on the SI pins too added 566 cells. Neither has been routed.
+
+Hold-repair check
+-----------------
+
+The hold-repair check, which the views stage runs, read on run 018's final database::
+
+   PASS hold share: 3.40% of the cell area without spares, at most 6.0%
+   PASS scan shift: 43.79 um2, at most 274.8 um2
+   FAIL check_hold_repair: 1 hold cells not classified, the class rows and the total disagree; 4382 hold cells, 319.4 um2 (3.40% of cells); 900 spare cells, 101.3 um2; ...
+
+Both of release 1.1's hold-area goals are met with room (release 1.0: 8.69% and 549.6 um2; trial 015 at
+global route: 5.78% and 288.0 um2): 4,382 hold cells, 319.4 um2, of which 95.8 um2 within a domain, 117.2
+into SRAM pins, 48.9 from axi_clk to core_clk and 43.8 on scan shift. The check failed on one cell,
+``hold10359``, between the input buffer of scan_in[7] and the chain's first flop: the check classed hold
+cells between a scan input port and its input buffer as scan shift, and this one stands behind the buffer.
+The check now follows a scan input through the port's own input buffer as well; its rerun on run 018's
+final database is recorded below.
+
+(to come: the final stage, the views, sign-off and the project checks of run 018)

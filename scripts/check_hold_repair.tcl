@@ -191,9 +191,11 @@ proc endpoints {inst} {
   return $found
 }
 
-# Tell whether a hold cell sits between a scan input port and its input buffer, through other hold cells
+# Tell whether a hold cell is fed from a scan input port, directly or through the port's input buffer, and
+# through other hold cells
 # These cells serve the scan input's hold check in shift, where every port's minimum delay is 0, and the
-# scan ports have no clock in func.
+# scan ports have no clock in func. Run 018's global-route shift session put one (hold10359) behind the input
+# buffer of scan_in[7], which the check had left unclassified.
 proc on_scan_input {inst} {
   while {1} {
     set input [$inst findITerm A]
@@ -212,7 +214,19 @@ proc on_scan_input {inst} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![is_hold_cell $driver]} {
+    if {$driver eq ""} {
+      return 0
+    }
+    if {![is_hold_cell $driver]} {
+      # The port's own input buffer: a buffer fed straight from a scan input port
+      set buffer_input [$driver findITerm A]
+      if {[string match BUF* [[$driver getMaster] getName]] && $buffer_input ne "NULL" && [$buffer_input getNet] ne "NULL"} {
+        foreach bterm [[$buffer_input getNet] getBTerms] {
+          if {[string match scan_in* [$bterm getName]]} {
+            return 1
+          }
+        }
+      }
       return 0
     }
     set inst $driver
