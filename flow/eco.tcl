@@ -22,23 +22,8 @@ foreach corner $corners_all {
 set_port_budgets
 report_corner_slacks $report_dir/9_eco_before.txt $corners_all
 
-# Count the endpoints to mend
-# Hold counts below the plan's 5 ps margin, which the chip's flat timing of four placements needs. Setup
-# counts below 20 ps: the routed setup at SS is to stay at release 1.0's +15.4 ps or more, and the ECO's own
-# route of the touched nets takes a few picoseconds. In trial 015 the routed design held setup at SS by one
-# endpoint at +7.0 ps, with the next at +24.3, and an ECO that acted only below 0 ps left it there.
-set hold_floor_ps 5.0
-set setup_floor_ps 20.0
-proc failing_endpoints {} {
-  global corners_all hold_floor_ps setup_floor_ps
-  set count 0
-  foreach corner $corners_all {
-    foreach {delay floor} [list max $setup_floor_ps min $hold_floor_ps] {
-      incr count [llength [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max $floor]]
-    }
-  }
-  return $count
-}
+# Count the endpoints to mend, under the floors of flow/eco_floors.tcl
+source flow/eco_floors.tcl
 set failing [failing_endpoints]
 puts "eco: $failing endpoints over all corners have setup under $setup_floor_ps ps or hold under $hold_floor_ps ps before the ECO"
 
@@ -149,77 +134,17 @@ dict for {name held} $held_wires {
 puts "eco: $restored wires put back"
 puts "eco: [dict size $touched] nets to route again"
 
-# Route the touched nets
+# Save the repaired design for the routing sessions
 # Ending the incremental global route takes the wires off every net that changed while it was open, so with
-# only swaps in place it is left open and the router does not run.
+# only swaps in place it is left open and nothing is routed. The router runs in sessions of its own
+# (flow/eco_route.tcl), so that a router stop can be met with a fresh session.
+file delete -force $build_dir/eco_route_needed
 if {[dict size $touched] > 0} {
   global_route -end_incremental -congestion_report_file $report_dir/9_eco_congestion.rpt
-
-  # The router walks the whole design even for a few nets (run 006: 5 minutes for a tenth of its first pass on
-  # 6 threads), so it takes the 14 threads of the routing stage, fixed for the same reason.
-  set_thread_count 14
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-M6
-
-  # Route again where a kept wire loses its pin access
-  # In run 018 the router stopped seven minutes into its first pass with DRT-1231 on the SE pin of a flop
-  # whose net the ECO had not touched (g_lane[0].u_lane/u_mac_i/carry_row[22]): a kept wire ended at a pin
-  # that had no access point once the new cells stood beside it. The router names one such pin each time, so
-  # each attempt takes the wires off the nets of the pins named so far and routes again, up to the limit.
-  set route_attempts_max 4
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/9_eco_drc.rpt -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {![llength $pins] || $attempt >= $route_attempts_max} {
-      error "eco: detailed route failed in attempt $attempt of $route_attempts_max: $message"
-    }
-    foreach {line pin} $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]] eq "NULL"} {
-        error "eco: the router names pin $pin, which the design does not hold"
-      }
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        error "eco: the router names pin $pin, which has no signal net"
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      dict set touched [$net getName] $net
-      puts "eco: attempt $attempt stopped on $pin without access point; its net [$net getName] goes back to the router"
-    }
-  }
-  puts "eco: [detailed_route_num_drvs] violations after detailed routing in $attempt attempts"
+  set marker [open $build_dir/eco_route_needed w]
+  puts $marker [join [lsort [dict keys $touched]] "\n"]
+  close $marker
 }
-
-# Check that every net keeps its wire
-set open_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr open_nets
-    puts "eco: [$net getName] has no wire"
-  }
-}
-if {$open_nets > 0} {
-  error "eco: $open_nets nets have no wire"
-}
-
-# Save the stage
-write_db $build_dir/9_eco.odb.tmp
-file rename -force $build_dir/9_eco.odb.tmp $build_dir/9_eco.odb
-
-# Report the mended design
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_after.spef
-foreach corner $corners_all {
-  read_spef -corner $corner $build_dir/eco_after.spef
-}
-report_stage 9_eco
-report_corner_slacks $report_dir/9_eco_after.txt $corners_all
-puts "eco: [failing_endpoints] endpoints over all corners have setup under $setup_floor_ps ps or hold under $hold_floor_ps ps after the ECO"
+write_db $build_dir/9_eco_unrouted.odb.tmp
+file rename -force $build_dir/9_eco_unrouted.odb.tmp $build_dir/9_eco_unrouted.odb
+puts "eco: repaired design saved, [dict size $touched] nets for the router"

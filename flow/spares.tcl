@@ -212,6 +212,26 @@ foreach spare $spares {
 }
 puts [format "spares: legalized, largest move %.2f um" [expr {$moved / $dbu}]]
 
+# Connect the spares' supply pins
+# Cells created here join no supply net, and the final stage's global_connect leaves dont_touch cells alone:
+# run 018's sign-off grid check found all 1,800 supply pins of its 900 spares on no net. Each is tied here.
+set supply_nets [dict create VDD [$block findNet VDD] VSS [$block findNet VSS]]
+dict for {name net} $supply_nets {
+  if {$net eq "NULL"} {
+    error "spares: the design has no $name net"
+  }
+}
+foreach spare $spares {
+  set inst [lindex $spare 0]
+  dict for {name net} $supply_nets {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL"} {
+      error "spares: [$inst getName] has no $name pin"
+    }
+    $iterm connect $net
+  }
+}
+
 # Fix the spares against repair and placement
 # Placement keeps FIXED cells (FIRM in the database) where they are, and repair leaves dont_touch cells and
 # nets alone. Both are kept in the database, so the later sessions need nothing of their own. Note that

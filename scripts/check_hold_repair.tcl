@@ -197,6 +197,7 @@ proc endpoints {inst} {
 # scan ports have no clock in func. Run 018's global-route shift session put one (hold10359) behind the input
 # buffer of scan_in[7], which the check had left unclassified.
 proc on_scan_input {inst} {
+  set buffers 0
   while {1} {
     set input [$inst findITerm A]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
@@ -218,16 +219,11 @@ proc on_scan_input {inst} {
       return 0
     }
     if {![is_hold_cell $driver]} {
-      # The port's own input buffer: a buffer fed straight from a scan input port
-      set buffer_input [$driver findITerm A]
-      if {[string match BUF* [[$driver getMaster] getName]] && $buffer_input ne "NULL" && [$buffer_input getNet] ne "NULL"} {
-        foreach bterm [[$buffer_input getNet] getBTerms] {
-          if {[string match scan_in* [$bterm getName]]} {
-            return 1
-          }
-        }
+      # The port's own input buffer, passed once; hold cells may stand on either side of it
+      if {$buffers > 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+        return 0
       }
-      return 0
+      incr buffers
     }
     set inst $driver
   }
