@@ -289,8 +289,9 @@ come says so.
      - Each tree's share of the trunk is 350 ps less its latest func arrival at SS. The scan_clk pin sits
        between the core_clk and axi_clk muxes and its head buffer feeds both. The rebalance and the chain
        search take shift insertion as a limit.
-     - the clock-tree check in shift per tree at SS, TT and FF, on the release 1.1 run (to come); run 012
-       reads 416.1 ps for core_clk and 376.9 ps for axi_clk at SS in it
+     - the clock-tree check in shift per tree at SS, TT and FF: 342.5 ps for core_clk at SS on run 018, the
+       first full run of release 1.1's flow (run 012: 416.1 ps for core_clk and 376.9 ps for axi_clk); the
+       release 1.1 run (to come)
    * - 28
      - A shift clock check built on the shift constraints, with scan_en held at 1, sees no clock at any SRAM
        pin or gated register (9,814 endpoints in run 010), so a gated register at 400 ps would pass the
@@ -309,8 +310,9 @@ come says so.
      - Global route ends at the routed goal plus the measured loss, about +25 ps at SS, for +15.4 ps
        routed. Where the floor is missed, the paths that hold it are read and the limiting change is
        named; the SRAM taps come before the hold-area changes.
-     - the global-route and routed setup figures of each deciding run in the run records, and the release
-       1.1 run (to come)
+     - the global-route and routed setup figures of each deciding run in the run records (run 018: +25.1 ps
+       at global route, +6.9 ps routed, +27.1 ps after the ECO's setup floor of 20 ps), and the release 1.1
+       run (to come)
    * - 30
      - The spare cells add about 1% to the cell area. Left in the hold share's denominator, about 97 um2 of
        spares bring run 013's 582.4 um2 of hold cells to 5.97% without removing one hold cell.
@@ -318,14 +320,16 @@ come says so.
      - Spare cells are counted apart from hold cells and left out of the denominator. The scan-shift class
        has its own goal in um2.
      - the hold-repair check, which reports the spare area on its own line and judges both goals
-       (check_hold_repair_target_fails fails on release 1.0's report), on the release 1.1 run (to come)
+       (check_hold_repair_target_fails fails on release 1.0's report): 3.40% and 43.86 um2 of scan shift on
+       run 018, spares 101.3 um2 apart; the release 1.1 run (to come)
    * - 31
      - Moving only scan_in and scan_out to a minimum delay of 0 leaves 204 functional inputs and 84 outputs
        at a 2,000 ps minimum in shift, so their hold checks still cannot fail, and the shift SDC handed to
        the chip's owner demands inputs steady 2,000 ps after the edge.
      - high
      - Every port's minimum is 0 in shift, with no hold exception.
-     - the shift constraints and the sign-off configuration's shift port budget (minimum 0), read in the
+     - the shift constraints and the sign-off configuration's shift port budget (minimum 0), read by
+       sign-off in run 018 (sdc passed; shift hold at FF +2.8 ps, on a crossing path, not a port); the
        release 1.1 run (to come)
    * - 32
      - The spare D flops are off the chains with their clocks tied off, while the plan said the reset

@@ -135,4 +135,52 @@ cells between a scan input port and its input buffer as scan shift, and this one
 The check now follows a scan input through the port's own input buffer as well; its rerun on run 018's
 final database is recorded below.
 
-(to come: the final stage, the views, sign-off and the project checks of run 018)
+Sign-off
+--------
+
+``signoff run`` on run 018's build (``SIGNOFF_ARGS=--record``, at commit ca85123 in the run's clone)::
+
+   SIGNOFF FAIL zircon_dpd (not signed off): 26 passed; failed: grid, ir, rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+- grid: ``1800 supply pins are on no net of their kind``, every VDD and VSS pin of the 900 spare cells. The
+  spares are created by odb in the repair stage, and the final stage's global_connect leaves dont_touch
+  cells alone. ir stopped on the same cause (``the current of spare_00_nand_big1 ... and 897 more cannot
+  be counted``). Commit 01e3841 ties each spare's supply pins where it is created; on run 018's tree
+  database all 1,800 were tied.
+- rebuilt: the committed views are release 1.0's, as expected for a run of a new flow.
+- routing and drc passed, against the 24 violations that the ECO's router reported (11 shorts, 13
+  end-of-line rules). The router's own rule set and sign-off's do not agree here; the difference has not
+  been read further. slack passed with setup +27.1 ps and hold +2.8 ps (the shift miss above);
+  clocks, sdc, constrained, exceptions, electrical, lvs, equiv, rtl, gatesim, power, bench, coverage and
+  mutants passed. mutants passed with two survivors noted by sign-off: ``rtl/jacobian_unit.sv:80``
+  (``|arrive`` stuck at 1) and ``rtl/capture_accumulate.sv:237`` (``rst_n`` stuck at 1 in the capture
+  unit). The testbench and its cases are locked for this release, so no test was added for them; they stay
+  listed as weaknesses.
+
+Figures that sign-off wrote (``runs/signoff.csv`` in the run's clone, not committed): cell area 9,499.2 um2,
+wire length 438,560 um, power 73.2 mW, setup slack +27.1 ps, hold slack +2.8 ps, 41,616 timed endpoints,
+measure_cycles 8,205.
+
+Project checks
+--------------
+
+- check_floorplan: passed, the scan part on the final database too (9,685 of 9,685 scan flops on 8
+  chains of 1,210 or 1,211, 25 spare flops and 20 reset-synchronizer flops off the chains);
+  check_floorplan_fails failed on each fault.
+- check_scan_shift: 8 of 8 chains flushed intact. check_reset_unknown: 1,098 checks, none unknown.
+- check_clock_tree: passed in both modes::
+
+     PASS check_clock_tree: insertion 318.2 ps (core_clk ss), skew 73.1 ps (core_clk ss), SRAM lead 5.6 ps at ff (g_lane[2].u_lane/u_table/u_macro)
+     PASS check_clock_tree shift: insertion 342.5 ps (core_clk ss), skew 73.1 ps (core_clk ss), sinks 9725 of func's 9725
+
+  Shift insertion at SS is 342.5 ps against the 350 ps limit (release 1.0: 416.1 ps).
+- check_hold_repair: failed in the run on the one unclassified cell above. The check of commit 01e3841,
+  which follows a scan input through its input buffer with hold cells on either side, run on run 018's
+  final database afterwards::
+
+     PASS hold share: 3.40% of the cell area without spares, at most 6.0%
+     PASS scan shift: 43.86 um2, at most 274.8 um2
+     PASS check_hold_repair: 4382 hold cells, 319.4 um2 (3.40% of cells); 900 spare cells, 101.3 um2; ...
+
+  (The check's first mend, which passed only a buffer fed straight from the port, still left that cell
+  unclassified: a hold cell stands between the port and its input buffer as well.)

@@ -270,11 +270,11 @@ measures the figure was not reached. Area is the standard-cell and macro area th
      - run015_release11_groute.rst
    * - 018
      - commit 97e0174; flow of commit 513149d from a clean clone (``make signoff``), resumed from the ECO stage at ca85123
-     - detailed route (0 violations); the ECO's router stopped on DRT-1231, the resumed ECO in progress; every SRAM lead 7.9 ps or more at the first global route
-     - +6.9 (ECO stage's extraction before the ECO; +25.1 at global route)
+     - sign-off (FAIL: grid and ir on the spares' supply pins, rebuilt by construction); the ECO's router stopped on DRT-1231 and its second attempt left 24 router violations, which sign-off's routing and DRC checks did not find; every SRAM lead 7.9 ps or more at the first global route, 5.6 ps routed
+     - +27.1 (sign-off; +6.9 before the ECO, +25.1 at global route)
      - 0.0
-     - func +31.2 / +17.0 / +3.9 before the ECO; shift +33.4 / +20.0 / +12.0 at global route
+     - +2.8 (sign-off, shift at FF on a crossing); func +31.2 / +17.1 / +7.2 after the ECO
      - 0
-     - 0 (detailed route)
+     - 24 (ECO router); sign-off routing and DRC passed
      - 19,422 (59%) at global route
      - run018_release11_candidate.rst

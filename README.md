@@ -95,23 +95,21 @@ reference register, chosen when a budget is set, was chosen on bare pins, 26 ps 
 the global-route repair read that path at +13.4 ps. Since commit 513149d those sessions set the port
 budgets after their parasitics; the same database then reads the path at -12.3 ps, where the repair sees it
 (`runs/run015_release11_groute.rst`). Run 018, the first full `make signoff` of that flow (`runs/run018_release11_candidate.rst`,
-`runs/run018_worst_paths.txt`, `runs/run018_final.png`), routed to 0 violations with every SRAM lead at 7.9
-ps or more at FF at the first global route, setup +25.1 ps at SS at global route and +6.9 ps routed before
-the ECO. Its ECO stopped in the router on a pin without access point (DRT-1231) on a net that it had not
-touched; the stage now takes such nets' wires off and routes again (commit ca85123), and run 018 was
-resumed from the ECO stage. The second attempt in the same session left 24 routing violations after more
-than 60 passes, so run 018's final database is not clean; its timing after the ECO read setup +27.1 ps at
-SS and func hold +7.2 ps at FF. Its hold-repair check met both of release 1.1's hold-area goals with room
-(3.40% of the cell area, scan shift 43.79 um2; release 1.0: 8.69% and 549.6 um2) but failed on one
-unclassified hold cell behind scan_in[7]'s input buffer (the check now follows a scan input through that
-buffer). Routed shift hold at FF read +2.8 ps on the observation FIFO word into the capture entry register,
-under the plan's 5 ps: the global-route shift session now gives the crossings' capture registers 10 ps
-more hold uncertainty (commit bc6d495, tried on run 018's global-route database, not routed). Run 018
-cannot be the release in any case: its views cannot equal the committed ones (release 1.0's), so
-sign-off's rebuilt check fails in it by construction. Next: an ECO route that converges after DRT-1231
-(each attempt in a fresh session), one more candidate run of the whole flow whose views are committed,
-then the release run. Until then `make signoff` on the committed flow is expected to fail that rebuilt
-check.
+`runs/run018_worst_paths.txt`, `runs/run018_final.png`), reached sign-off: SIGNOFF FAIL on grid and ir (the
+900 spare cells' supply pins were on no net) and on rebuilt (its views cannot equal the committed ones,
+which are release 1.0's), with the other 26 checks passed. Its figures: every SRAM lead at FF 7.9 ps or
+more at the first global route and 5.6 ps or more routed; setup at SS +25.1 ps at global route, +6.9 ps
+routed and +27.1 ps after the ECO's 20 ps floor (sign-off); hold +2.8 ps (sign-off, shift at FF, an
+observation FIFO word into the capture entry register, under the plan's 5 ps); hold cells 3.40% of the
+cell area and 43.86 um2 of scan shift (goals 6.0% and 274.8 um2; release 1.0 8.69% and 549.6 um2); shift
+insertion at SS 342.5 ps for core_clk (limit 350 ps; release 1.0 416.1 ps). Its ECO router stopped on a pin
+without access point (DRT-1231) on a net that it had not touched, and a second attempt in the same session
+left 24 router violations, which sign-off's routing and DRC checks did not find. Mended since, and not yet
+in a full run: the spares' supply pins are tied (01e3841); the ECO routes in sessions of its own, stripping
+the nets that the router names (01e3841, on trial); the global-route shift session gives the crossings'
+capture registers 10 ps more hold (bc6d495); the hold-repair check follows a scan input through its input
+buffer. Next: one more full candidate run, its views committed, then the release run. Until then `make
+signoff` on the committed flow is expected to fail the rebuilt check.
 
 ## Closed and open
 
