@@ -184,3 +184,28 @@ Project checks
 
   (The check's first mend, which passed only a buffer fed straight from the port, still left that cell
   unclassified: a hold cell stands between the port and its input buffer as well.)
+- check_hold_margin: failed in shift at FF, as the probe foretold::
+
+     func   ff          7.2  ok      u_record/g_bank[6].u_bank/write_data_held[17]$_DFF_P_/QN u_capture/samples[41]$_DFF_P_/SI
+     shift  tt         14.3  ok      u_obs_capture/storage[293]$_DFFE_PP_/QN              u_capture/entry[33]$_DFFE_PP_/D
+     shift  ff          2.8  below   u_obs_capture/storage[293]$_DFFE_PP_/QN              u_capture/entry[33]$_DFFE_PP_/D
+     FAIL check_hold_margin: 1 of 6 views below 5.0 ps: shift ff 2.8 ps to u_capture/entry[33]$_DFFE_PP_/D
+
+  Func at SS and TT and shift at SS read +31.2, +17.1 and +31.2 ps. The global-route shift session of
+  bc6d495 is the mend.
+- check_design_shares: passed (hold cells 3.40% of the cell area, SLVT 2.80% of the cells, utilization
+  80.5%, chains 1,210 or 1,211, four lockup latches).
+- The failing demonstrations that had run when this record was written failed as intended: scan flush
+  (one chain cut), reset unknowns (30 of 1,098), clock tree in func (the planted tree fault) and in shift
+  with scan_en held at 1 (3,481 of 9,725 sinks). The rest of them were still running.
+
+ECO routing in sessions of their own
+------------------------------------
+
+The ECO of commit 01e3841 was run by hand on a copy of run 018's routed database (its repair session, then
+the Makefile's loop of routing sessions, at 14 threads beside run 018's checks). The repair session made
+the same repair and saved the design with six nets for the router. The first routing session stopped on
+the same pin and listed its net (``net5653``); the second, a fresh session that stripped that net first,
+passed that point and read 66 violations after its first pass (the in-session attempt of run 018: 90). It
+was still routing when this record was written; its end is for the next record.
+
