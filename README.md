@@ -136,13 +136,14 @@ Open or weak:
   the chains ordered by clock leaf with shift repair that frees scan_en (6.03%, but setup at SS +2.8 ps,
   `runs/run013_scan_order_routed.rst`). Release 1.1's flow has both by default, with setup margins, and
   leaves the scan inputs to the shift sessions at global route; trials 015 and 017 read 5.78% and 317.8 um2
-  of hold cells at global route, and no routed run has been made.
+  of hold cells at global route, and run 018 routed reads 3.40% of the cell area and 43.86 um2 of scan
+  shift (the hold-repair check of 01e3841 on its final database).
 - In release 1.0 the clock gates of record banks 4, 6 and 7 hang directly on the register tree's root net, so
   their SRAM leads depend on how global route happens to route that net (248.5 um against 168.7 um in runs
   011 and 010, and 188.1 um in trial 013b, with the banks 22 to 50 ps late at FF;
   `runs/run011_scan_order_groute.rst`, `runs/sram_tap_trial.rst`). Release 1.1's flow takes every gate off
-  the root nets; its leads at the first global route were 6.6 ps or more in trials 015 and 015b, and no
-  routed run has been made.
+  the root nets; its leads at the first global route were 6.6 ps or more in trials 015 and 015b, and
+  routed 5.6 ps or more at FF in run 018 (the clock-tree check).
 - The axi_clk to core_clk mean difference read 20.2 / 12.2 / 6.7 ps on global-route parasitics and 36.5 /
   24.6 / 17.0 ps routed, so the chain search works from figures that the routed wires do not keep. Both
   crossing directions pass sign-off with hold at least +7.4 ps.
@@ -157,7 +158,7 @@ Open or weak:
   +8.1, on D pins; the current check reads sign-off's figures.
 - scan_clk's mean arrival at its registers is 374.4 ps after its port at SS in shift (sign-off), and its
   latest core_clk sink 416.1 ps (the shift clock check on run 012's database). Release 1.1 holds the 350 ps
-  insertion in shift too; its trunk and limits have landed, with no routed run yet.
+  insertion in shift too; run 018 routed reads 342.5 ps for core_clk at SS in shift (the clock-tree check).
 - The bench's six runs take 41.6 s of CPU on a quiet machine and 46 s in run 012's sign-off, against
   sign-off's guidance of 40 s. 89% of the simulated time is set by the scenarios and 84% of the CPU goes to
   the block's own evaluation (`runs/bench_cpu_time.rst`). The bench keeps every scenario and comparison, so
