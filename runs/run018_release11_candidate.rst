@@ -195,9 +195,12 @@ Project checks
   bc6d495 is the mend.
 - check_design_shares: passed (hold cells 3.40% of the cell area, SLVT 2.80% of the cells, utilization
   80.5%, chains 1,210 or 1,211, four lockup latches).
-- The failing demonstrations that had run when this record was written failed as intended: scan flush
-  (one chain cut), reset unknowns (30 of 1,098), clock tree in func (the planted tree fault) and in shift
-  with scan_en held at 1 (3,481 of 9,725 sinks). The rest of them were still running.
+- Every failing demonstration failed as intended: scan flush (one chain cut), reset unknowns (30 of
+  1,098), clock tree in func (the planted tree fault) and in shift with scan_en held at 1 (3,481 of 9,725
+  sinks), hold repair (two planted cells unclassified, the sums, release 1.0's report against both
+  targets), hold margin in func and in shift (-1.1 ps at FF on a planted SRAM input) and design shares
+  (hold cells 20.19%, three lockups). The make target ended with a failure, from sign-off, the hold-repair
+  check (before its mend) and the hold-margin check.
 
 ECO routing in sessions of their own
 ------------------------------------

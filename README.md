@@ -126,8 +126,9 @@ on run 012 all pass: floorplan, scan flush (8 of 8 chains), reset unknowns (1,09
 repair, hold margin and design shares, and each was seen to fail on its planted fault in the same build
 (`runs/run012_release.rst`). The hand-off views are committed and rebuilt equal. CI passed on commit
 2ad72a5, the release, on c0ab8f9 (16 minutes, empty HOME), on 0e33a8c (12 minutes, empty HOME) and on
-9497830 (21 minutes at three threads, empty HOME) and on 70e72f1, release 1.1's flow with the deferred
-port budgets and the ECO setup floor (25 minutes at one thread, empty HOME).
+9497830 (21 minutes at three threads, empty HOME) on 70e72f1 (25 minutes at one thread, empty HOME)
+and on 6989b90, the flow after run 018's mends (28 minutes at one thread, empty HOME); the commits after
+6989b90 change documents and run records only.
 
 Open or weak:
 
