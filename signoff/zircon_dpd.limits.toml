@@ -3,11 +3,12 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at about twice the planned size
-cells = 100000
+# Planned size; synthesis fails above 1.5 times it
+cells = 50000
 
+# The block's share of the 2% per rail; the chip's grid takes the other 1%
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M7"
