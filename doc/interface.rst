@@ -359,7 +359,10 @@ any time, alone or together.
        events are lost while the register file is in reset.
    * - obs_rst_n
      - Beats are ignored while in reset. The capture FIFO is cleared on both sides. A settle or capture in
-       progress fails with OBS_RESET and REPEAT and is repeated.
+       progress fails with OBS_RESET and REPEAT and is repeated. While the reset stays asserted, the repeat
+       sees no marker and fails with TIMEOUT and REPEAT every 8,192 core cycles until REPEAT_LIMIT stops the
+       run. A settle or capture that begins while the reset is asserted may report OBS_RESET or only
+       TIMEOUT.
    * - tx_rst_n
      - coef_valid is low within three tx_clk edges and stays low while in reset. The coefficient FIFO is
        cleared, so words in it are lost. After the reset ends, the block writes all 24 coefficient registers

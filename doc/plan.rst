@@ -335,7 +335,8 @@ capture fails at once, and the read side returns to discarding, on any of these 
 * no marker popped for 8,192 core cycles (timeout).
 
 The timeout counter restarts at each popped marker and when the sequencer starts a settle or a capture. It
-also runs during a settle, where the sequencer treats its expiry as a failed capture. A normal period is
+also runs during a settle, where the sequencer treats its expiry as a failed capture, and while a failed
+settle waits for the observation reset to end, so a reset held without end still reaches the repeat limit. A normal period is
 1,152 core cycles, so 8,192 cycles is about seven periods.
 
 Correlation and lanes
@@ -487,7 +488,8 @@ The sequencer runs the loop once per iteration, for ``ITERATIONS`` iterations af
 7. After measurement 24, write coefficient 23 restored, run the update, and write all 24 new coefficients.
 
 An observation reset seen during the settle, or a timeout during the settle, counts as a failed capture and
-restarts the settle. On an error stop, the sequencer writes the perturbed coefficient restored, waits for
+restarts the settle once the observation reset has ended. While the sequencer waits for that, the marker
+timeout runs from the failure, and each expiry counts as another failed capture. On an error stop, the sequencer writes the perturbed coefficient restored, waits for
 the coefficient FIFO to empty, and only then raises the error. ``ITERATIONS`` of zero writes the 24
 coefficients and ends, so the host can load the predistorter without running the loop.
 

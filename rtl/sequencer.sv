@@ -203,6 +203,10 @@ module sequencer
       fail_now = obs_reset || timeout;
       fail_events[EVENT_OBS_RESET] = obs_reset;
       fail_events[EVENT_TIMEOUT] = timeout && !obs_reset;
+    end else if (state == STATE_SETTLE_HOLD) begin
+      // Skip a timeout that the settle's own timer raised as the hold began
+      fail_now = timeout && !watch_restart;
+      fail_events[EVENT_TIMEOUT] = timeout && !watch_restart;
     end else if (state == STATE_CAPTURE && capture_guard == 2'd0 && !capture_done) begin
       fail_now = capture_fail;
       fail_events[EVENT_PERIOD] = capture_fail && fail_period;
@@ -413,7 +417,8 @@ module sequencer
             end
           end else begin
             repeats <= repeats + 8'd1;
-            if (state == STATE_SETTLE) begin
+            if (state == STATE_SETTLE || state == STATE_SETTLE_HOLD) begin
+              watch_restart <= 1'b1;
               state <= STATE_SETTLE_HOLD;
             end else begin
               state <= STATE_CAPTURE_START;
@@ -424,7 +429,7 @@ module sequencer
     end
   end
 
-  assign watch = state == STATE_SETTLE || state == STATE_CAPTURE;
+  assign watch = state == STATE_SETTLE || state == STATE_SETTLE_HOLD || state == STATE_CAPTURE;
 
   // Hold each event for two core cycles so that axi_clk samples it once
   always_ff @(posedge clk) begin
