@@ -91,10 +91,11 @@ First review
    * - 10
      - A 1.9% drop inside the block adds to the chip grid's own drop, so cells could see over 3%.
      - high
-     - None to the limit. The project is one level and 2% per rail is this block's own drop from its pins.
-       The feed points model the chip's M8 straps, and the integration notes state the chip's share.
-     - the integration notes, which state the feed pitch (21.6 um) and the chip's share (3%); the ir check
-       of the whole sign-off of runs 008 and 009 (VDD 0.81%, VSS 0.70%, both within 2%)
+     - The block is a level under the chip's grid, so the 2% per rail is shared out: the block's limit is
+       1% per rail from its pins, and the chip's grid takes the other 1%. The feed points model the chip's
+       M8 straps, and the integration notes state both shares.
+     - the integration notes, which state the feed pitch (21.6 um) and the chip's share (1%); the ir check
+       of the sign-off run, to come under the 1% limit (runs 008 and 009 read VDD 0.81%, VSS 0.70%)
    * - 11
      - The scan mux and a clock gate add about 75 ps at SS to a tree near 300 ps, so insertion reaches about
        375 ps against 350.
@@ -107,11 +108,12 @@ First review
        (latest sink 320.0 ps for core_clk and 327.3 ps for axi_clk at SS, 248.5 and 246.5 ps at TT, 210.0
        and 202.2 ps at FF, all within 350 ps; obs_clk and tx_clk at most 177.7 ps)
    * - 12
-     - The locked ceiling of 100,000 cells lets a 75,000-cell synthesis pass the size check while it starts
-       the fixed outline at 66% utilization.
+     - The sign-off command reads ``cells`` as the planned size and fails synthesis above 1.5 times it, so a
+       setting of 100,000 passed a synthesis of up to 150,000 cells, three times the requirements' 50,000
+       and far past what the fixed outline holds at its utilization.
      - medium
-     - None to the limit. The size is held by the first-synthesis count, the lane rule and the utilization
-       check at placement.
+     - The planned size is set to 50,000 cells, so synthesis fails above 75,000. The size is also held by the
+       first-synthesis count, the lane rule and the utilization check at placement.
      - runs 001 to 003 (the outline resized to 53.3% at the floorplan when the RTL shrank), and the
        floorplan check in CI
 

@@ -138,11 +138,10 @@ VDD   139          0.88%
 VSS   143          0.70%
 ====  ===========  =================================
 
-The drop is taken at TT on the workload's power (see Power). The drops of the block and the chip add. The
-sign-off command holds a design's cells to 5% of the supply unless its limits say otherwise, and the block
-takes 2% of that from its feed points. That leaves 3% for your grid from the supply down to the M8 straps at
-the feed points. Budget with the 2% and not with the measured figure, because the SRAM power under it is an
-estimate.
+The drop is taken at TT on the workload's power (see Power). The drops of the block and the chip add, and
+the specification holds static drop within 2% per rail in all. The block takes 1% from its feed points, so
+your grid may drop at most the other 1% from the supply down to the M8 straps at the feed points. Budget
+with the block's 1% and not with the measured figure, because the SRAM power under it is an estimate.
 
 Clocks
 ------

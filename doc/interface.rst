@@ -135,7 +135,7 @@ The observation input is sampled on every obs_clk edge. A beat with obs_valid lo
 Registers
 ---------
 
-Addresses are byte addresses. Every register is 32 bits at a 4-byte aligned address. Writes honour wstrb
+Addresses are byte addresses. Every register is 32 bits at a 4-byte aligned address. Address bits [1:0] are ignored. Writes honour wstrb
 byte by byte. Reserved bits read 0 and ignore writes.
 
 .. list-table::
@@ -152,8 +152,9 @@ byte by byte. Reserved bits read 0 and ignore writes.
    * - 0x0004
      - STATUS
      - R
-     - [0] BUSY, [1] ERROR (the last run stopped on the repeat limit), [12:8] MEASUREMENT (0 to 24),
-       [31:16] ITERATION (iterations finished in this run)
+     - [0] BUSY, [1] ERROR (the last run stopped on the repeat limit; cleared by START), [12:8] MEASUREMENT
+       (0 to 24; stays 24 through the update until the last new coefficient enters the coefficient FIFO, then
+       reads 0), [31:16] ITERATION (iterations finished in this run; steps when an update ends)
    * - 0x0008
      - CONFIG0
      - RW
@@ -223,7 +224,8 @@ in 0x0000 to 0xFFFF answers DECERR, and a write to a read-only register or windo
 effect. STATUS and IRQ_STATUS writes other than the W1C bits have no effect and answer OKAY.
 
 Measurement 0 holds the baseline bins, and measurement m (1 to 24) the sensitivity column of coefficient m - 1,
-as the block plan defines them. Jacobian words of measurements 25 to 31 are the unused bank words.
+as the block plan defines them. Jacobian words of measurements 25 to 31 are the unused bank words. A run writes only the words of bins below N of
+measurements 0 to 24.
 
 Twiddle table format
 ~~~~~~~~~~~~~~~~~~~~
@@ -263,16 +265,17 @@ IRQ_ENABLE is set.
    * - TIMEOUT
      - no marker came for 8,192 core cycles during a settle or a capture
    * - TX_RESET
-     - the transmit reset ended and the coefficients were written again
+     - the transmit reset ended and the 24 coefficients were written again into the coefficient FIFO (they
+       may still wait at the port)
 
 Normal operation
 ----------------
 
 #. Fill the twiddle tables.
 #. Write BIN_INDEX, CONFIG0 to CONFIG2 and IRQ_ENABLE, and the starting coefficients.
-#. Write CTRL.START. STATUS.BUSY rises.
+#. Write CTRL.START. STATUS.BUSY reads 1 from the first read after the write response.
 #. The block writes the 24 coefficients, then runs ITERATIONS iterations of 25 measurements and an update.
-#. DONE is set when the run ends and BUSY falls. The coefficients and the Jacobian banks can then be read.
+#. DONE is set and BUSY falls once the run's last coefficient word has left the port. The coefficients and the Jacobian banks can then be read.
 
 Configuration is copied at START. Writes to CONFIG0 to CONFIG2 and BIN_INDEX during a run change the registers
 and take effect at the next START. A START during a run is ignored.
@@ -292,7 +295,8 @@ the real part is zero or more). ITERATIONS of zero sends only the first 24 words
 
 The settle of a measurement starts only when every word written before it has left the port. So if
 coef_ready is held low, the loop waits, and no capture of that measurement uses samples from before the words
-were taken.
+were taken. The first of the SETTLE_PERIODS markers may open a period that began just before the last word was
+taken, so SETTLE_PERIODS - 1 whole periods of the new coefficients are certain.
 
 Where requests meet
 -------------------
@@ -349,9 +353,9 @@ any time, alone or together.
    * - core_rst_n
      - The run stops with no DONE. The record, tables and Jacobian banks keep their contents (not reset),
        coefficients return to zero, both FIFOs are cleared, so coefficient words in flight are lost and
-       coef_valid falls within three tx_clk edges. Window accesses already accepted end with SLVERR and new
-       window accesses answer SLVERR at once, while register accesses go on. Registers on axi_clk keep their
-       values except that STATUS reads idle. After the reset ends, a START writes all 24 coefficients first.
+       coef_valid falls within three tx_clk edges. Window accesses already accepted end with SLVERR, and new
+       window accesses answer SLVERR at once with no effect, the twiddle staging register included, while
+       register accesses go on. Registers on axi_clk keep their values except that STATUS reads 0. After the reset ends, a START writes all 24 coefficients first.
    * - axi_rst_n
      - The register file returns to its reset values (all zero), the AXI ready and valid outputs are low
        while in reset, and irq is low. A window access in progress is abandoned on both sides, so the first
@@ -367,7 +371,11 @@ any time, alone or together.
      - coef_valid is low within three tx_clk edges and stays low while in reset. The coefficient FIFO is
        cleared, so words in it are lost. After the reset ends, the block writes all 24 coefficient registers
        again and sets TX_RESET. A running loop abandons its measurement and restarts the iteration at
-       measurement 0 after that resend.
+       measurement 0 after that resend. A transmit reset during the update lets the update finish, and the
+       resend carries the new coefficients before the next iteration. During an error stop, the resend is
+       followed by ERROR and DONE.
+
+If the core reset is still seen when the transmit reset ends, nothing is resent and TX_RESET stays clear.
 
 No port accepts a transfer while the logic behind it is in reset: while the AXI reset or the core reset is
 seen in axi_clk, the register port or its windows answer as above; while the observation reset is seen in

@@ -412,8 +412,9 @@ Each lane computes
     acc_Q += xQ c - xI s
 
 over the 2,048 samples of a group, with the accumulator set to the first product sum at the first sample.
-Each product is at most 2^15 x 2^15 in magnitude, the sum of two is below 2^31, and 2,048 of them stay below
-2^42, so the accumulators are 44-bit signed and never overflow.
+Each product is at most 2^15 x 2^15 in magnitude, the sum of two is at most 2^31, and 2,048 of them stay at
+most 2^42 in magnitude, so the accumulators are 44-bit signed and never overflow. The bounds are reached,
+since table words of -32768 fold to +32768.
 
 The multiply-accumulate follows the compression-tree multiply-accumulate of the reference document
 (Compression-tree multiply-accumulate, constructor and implementation): radix-4 Booth partial products of
@@ -437,15 +438,16 @@ b0). Measurement j (1 to 24) stores the sensitivity column of coefficient j - 1,
 
 where s_j is +1 when the perturbation added 2^d to the real part and -1 when it subtracted it. The unit loads the read of b0[b] from the same bank in the
 cycle that the lane result arrives, subtracts when the word returns two cycles later, and loads the write of
-the difference in that cycle. A stored bin is below 2^30 in magnitude, so a difference of two fits in 32 bits without
-saturation.
+the difference in that cycle. A stored bin is at most 2^30 in magnitude, and a sample never reaches +2^15, so a difference of two is at
+most 2^31 - 2^15 and fits in 32 bits without saturation.
 
 Update unit
 ~~~~~~~~~~~
 
 The update unit reduces each operand to 18 bits before it multiplies. For a 32-bit value v and a shift of
 s (0 to 15) the reduced value is v shifted right by s with round-half-up, then saturated to the 18-bit range
-[-131072, 131071]. The rounding add is done in 33 bits, because a sensitivity can come within 2 of 2^31. Baseline bins use ``BIN_SHIFT`` and sensitivities ``SENS_SHIFT``. For each coefficient j
+[-131072, 131071]. A sensitivity is at most 2^31 - 2^15 in magnitude. The rounding add is done in 33 bits, which holds any
+32-bit value with its rounding half. Baseline bins use ``BIN_SHIFT`` and sensitivities ``SENS_SHIFT``. For each coefficient j
 (0 to 23), over the bins b below N,
 
     g_j = sum over b of conj(J'[b][j+1]) x b0'[b]
@@ -512,7 +514,7 @@ after a 16-bin correlation and prints ``FIGURE measure_cycles N``.
 Register port
 ~~~~~~~~~~~~~
 
-The AXI4-Lite slave serves one access at a time. Registers reply in one axi_clk cycle. Window accesses (the
+The AXI4-Lite slave serves one access at a time. Registers answer two axi_clk cycles after the address handshake. Window accesses (the
 twiddle tables, the record, the Jacobian banks and the coefficients) go to core_clk through a toggle
 handshake and wait for a cycle that the engine leaves free. The macros have no write mask, so the twiddle
 window keeps a 64-bit staging register: a write to a word's low half updates the staging register only, and a
@@ -563,9 +565,9 @@ Power grid
 
 The grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that are the block's supply pins. Over the
 macros it joins their M4 pins to M5. The chip feeds the block where its M8 straps cross the M7 straps. The
-16 macros take 12 x 2.5 + 4 x 1.5 = 36 mW. The block's own static drop from its M7 pins is held within 2% of
-each rail. The integration notes give the feed pitch and the share of the chip's drop budget that this
-assumes.
+16 macros take 12 x 2.5 + 4 x 1.5 = 36 mW. The block sits under the chip's grid, and the two drops add, so the
+requirements' 2% per rail is shared: the block's own static drop from its M7 pins is held within 1% of each
+rail, and the chip's grid takes the other 1%. The integration notes give the feed pitch.
 
 Clock trees and timing
 ----------------------

@@ -53,8 +53,8 @@ written out, and it raises an error where a value leaves the width that the bloc
      - ``Engine.run``
      - the coefficient port word order of the interface document
 
-The reduction adds its rounding half at full width. A sensitivity can reach 2^31 - 2 in magnitude, and a
-32-bit add would wrap there, so the hardware needs a 33-bit add to match. The coefficient registers hold
+The reduction adds its rounding half at full width, as the hardware's 33-bit add does. A sensitivity can
+reach 2^31 - 2^15 (2,147,450,880) in magnitude. The coefficient registers hold
 the unperturbed values. The perturbation is applied only to the word that goes to the port, and the step
 starts from the register.
 
