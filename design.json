@@ -91,7 +91,9 @@
       "+test=reset_length +seed=4 +verilator+rand+reset+2",
       "+test=capture_errors +seed=5",
       "+test=windows +seed=3",
-      "+test=error_stop"
+      "+test=error_stop",
+      "+test=obs_reset_hold",
+      "+test=obs_reset_settle_start"
     ]
   },
   "spec": "doc/plan.rst",

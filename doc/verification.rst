@@ -325,8 +325,9 @@ writes START, runs the plant from ``plant.hex`` and ``sine.hex``, and compares t
 JACOBIAN and RECORD windows with the scenario's files. You select a run with ``+test=NAME``.
 
 Sign-off allows twelve runs, and they repeat many times under gate simulation and mutants, so the
-scenarios are folded into six runs. Together they take about 42 s of CPU, nearly all of it spent evaluating
-the block, as the run record Bench CPU time explains.
+scenarios are folded into eight runs. Together they take about 43 s of CPU, nearly all of it spent
+evaluating the block: 41.6 s for the first six, as the run record Bench CPU time explains, and under a second
+for each of the two observation-reset runs.
 
 .. list-table::
    :header-rows: 1
@@ -363,9 +364,24 @@ the block, as the run record Bench CPU time explains.
      - errorstop
      - markers stop, TIMEOUT and the stop on the repeat limit with ERROR, REPEAT and DONE, the perturbed
        coefficient restored before ERROR, and a restart whose baseline uses the restored value
+   * - ``test=obs_reset_hold``
+     - errorstop, 1 bin
+     - obs_rst_n asserted in the period after the first settle marker of measurement 1 and held: OBS_RESET and
+       REPEAT, TIMEOUT and REPEAT 8,192 to 8,224 core cycles later and again after as long, then the stop on
+       REPEAT_LIMIT 2 with the restore word, ERROR and DONE, and measurement 0 of a new run after the release
+   * - ``test=obs_reset_settle_start``
+     - errorstop, 1 bin
+     - coef_ready held low on the last word before measurement 1 while obs_rst_n asserts, so the settle begins
+       in reset: TIMEOUT and REPEAT 8,192 to 8,224 core cycles after the word is taken, with or without
+       OBS_RESET, then the stop on REPEAT_LIMIT 1 with the restore word, ERROR and DONE
 
 Assertions in the bench hold the port rule of the interface document: no AXI handshake and no coefficient
 transfer from the fourth edge after a reset asserts through the fourth edge after it releases.
+
+Two cases of the held observation reset are not tested. A timeout that the settle's own timer raises in the
+cycle that the hold begins is not counted a second time, and no run reaches that cycle. A reset released in
+the cycle that the hold's timer expires restarts the settle, which then fails at once on that timeout and
+uses one repeat, since 8,192 cycles did pass without a marker. No run reaches that cycle either.
 
 Three behaviours cannot be seen at the ports and are checked only through their effects. Beats ignored
 during the observation reset, and a beat in the first cycle after it, show only through the repeat count and

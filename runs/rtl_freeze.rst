@@ -1,9 +1,13 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit 97e0174 (four lanes, 57,648 cells at synthesis). Runs 002 to 008 use it
-unchanged. A later change to ``rtl/`` needs its reason from a report, a review finding or a failing test,
-named in its commit and in the run record that follows it.
+The RTL is frozen at commit 212e040 (four lanes, 57,639 cells at synthesis in run 019). It differs from the
+first freeze, commit 97e0174 (57,648 cells, runs 002 to 018 and release 1.0), only in the sequencer: the
+marker timeout now runs while a settle that failed on the observation reset waits for that reset to end,
+so a reset held without end reaches the repeat limit instead of stopping the run. Two bench runs
+(``test=obs_reset_hold`` and ``test=obs_reset_settle_start``) fail on the first freeze and pass on this one.
+The outline is unchanged. A later change to ``rtl/`` needs its reason from a report, a review finding or a
+failing test, named in its commit and in the run record that follows it.
 
 Outline
 -------

@@ -11,12 +11,14 @@ module zircon_dpd_tb;
   localparam int WORDS_MAX = 512;
   localparam int PERIODS_MAX = 4096;
   localparam int NO_STOP = 31;
+  localparam int TIMEOUT_CYCLES = 8192;
 
   // Bench timing
   localparam int GATE_BEAT = 50;
   localparam int EARLY_BEAT = 200;
   localparam int AXI_WAIT_LIMIT = 20000;
   localparam int MISMATCH_LIMIT = 12;
+  localparam int EVENT_SLACK = 32;
 
   // Register map
   localparam logic [15:0] CTRL = 16'h0000;
@@ -1108,6 +1110,20 @@ module zircon_dpd_tb;
     progress($sformatf("DONE, IRQ_STATUS 0x%02h, %0d port words", status_bits, sink_index));
   endtask
 
+  // Wait for irq, giving its core cycle or -1 past the limit
+  task automatic wait_irq(input int limit_cycles, output int rise_cycle);
+    int deadline;
+    deadline = core_cycle + limit_cycles;
+    rise_cycle = -1;
+    while (core_cycle < deadline) begin
+      @(posedge axi_clk);
+      if (irq) begin
+        rise_cycle = core_cycle;
+        break;
+      end
+    end
+  endtask
+
   task automatic expect_irq_status(input logic [31:0] expected, input string when);
     logic [31:0] status_bits;
     read_register(IRQ_STATUS, status_bits);
@@ -1974,6 +1990,205 @@ module zircon_dpd_tb;
     end
   endtask
 
+  // One bin, no averaging and three settle periods on the errorstop registers
+  task automatic prepare_one_bin(input int repeat_limit);
+    logic [31:0] config0;
+    bring_up(40.0);
+    load_twiddle(1'b0, 0);
+    prepare("errorstop");
+    config0 = register_value(CONFIG0);
+    write_register(CONFIG0, {config0[31:8], 8'h00});
+    write_register(CONFIG1, {16'd1, 8'(repeat_limit), 8'd3});
+    write_register(IRQ_ENABLE, TIMEOUT);
+    progress($sformatf("one bin, three settle periods, REPEAT_LIMIT %0d", repeat_limit));
+  endtask
+
+  // Report a missing event and stop
+  task automatic missing_event(input string what, input string since);
+    logic [31:0] status_bits;
+    logic [31:0] status;
+    read_register(IRQ_STATUS, status_bits);
+    read_register(STATUS, status);
+    fatal($sformatf("no %s in time after %s (IRQ_STATUS 0x%02h, STATUS 0x%08h, %0d words taken)", what, since, status_bits,
+                    status, sink_index));
+  endtask
+
+  // Check a time in core cycles
+  function automatic void check_interval(input string what, input int cycles, input int low, input int high);
+    if (cycles < low || cycles > high) begin
+      fail($sformatf("%s took %0d core cycles, expected %0d to %0d", what, cycles, low, high));
+    end else begin
+      progress($sformatf("%s took %0d core cycles", what, cycles));
+    end
+  endfunction
+
+  // Check a stop at the repeat limit
+  task automatic check_limit_stop(input int restore_index, input int failure_cycle, input int done_cycle);
+    logic [31:0] status;
+    int restore_cycle;
+    if (sink_index != restore_index + 1) begin
+      fail($sformatf("%0d words taken at DONE, expected %0d with the restore word", sink_index, restore_index + 1));
+    end else begin
+      restore_cycle = accept_cycle[restore_index];
+      if (restore_cycle < failure_cycle - EVENT_SLACK || restore_cycle > done_cycle) begin
+        fail($sformatf("restore word taken in core cycle %0d, outside the last failure (%0d) and DONE (%0d)",
+                       restore_cycle, failure_cycle, done_cycle));
+      end else begin
+        progress($sformatf("restore word taken %0d core cycles after TIMEOUT reached irq", restore_cycle - failure_cycle));
+      end
+    end
+    read_register(STATUS, status);
+    if (status[0] || !status[1]) begin
+      fail($sformatf("STATUS is 0x%08h after the stop, expected ERROR without BUSY", status));
+    end
+    check_port_complete();
+  endtask
+
+  task automatic test_obs_reset_hold();
+    logic [31:0] status;
+    int marker_period;
+    int restore_index;
+    int reset_cycle;
+    int first_timeout;
+    int second_timeout;
+    int done_cycle;
+    prepare_one_bin(2);
+    restore_index = last_word_before(0, 1) + 1;
+    start_run(restore_index + 1);
+
+    // Take word 24 just after a marker
+    gate_arm(0, 1);
+    gate_wait(marker_period, 100.0);
+    expect_irq_status(32'h0, "after measurement 0");
+
+    // Assert obs_rst_n after the first settle marker and hold it
+    wait_beat(marker_period + 1, BEATS / 2);
+    avoid_edges();
+    obs_rst_n = 1'b0;
+    reset_cycle = core_cycle;
+    progress("obs_rst_n asserted after the first settle marker of measurement 1, held");
+    repeat (100) @(posedge core_clk);
+    expect_irq_status(OBS_RESET | REPEAT, "after obs_rst_n in the settle");
+    clear_irq_status(OBS_RESET | REPEAT);
+
+    // Time the first timeout from the reset
+    wait_irq(reset_cycle + TIMEOUT_CYCLES + EVENT_SLACK - core_cycle, first_timeout);
+    if (first_timeout < 0) begin
+      missing_event("TIMEOUT", "obs_rst_n held in the settle");
+      return;
+    end
+    check_interval("obs_rst_n to the first TIMEOUT", first_timeout - reset_cycle, TIMEOUT_CYCLES, TIMEOUT_CYCLES + EVENT_SLACK);
+    expect_irq_status(TIMEOUT | REPEAT, "after the first timeout");
+    read_register(STATUS, status);
+    if (!status[0] || status[1]) begin
+      fail($sformatf("STATUS is 0x%08h after the first timeout, expected BUSY without ERROR", status));
+    end
+    if (sink_index != restore_index) begin
+      fail($sformatf("%0d words taken after the first timeout, expected %0d", sink_index, restore_index));
+    end
+    clear_irq_status(TIMEOUT | REPEAT);
+
+    // Time the second timeout, which reaches REPEAT_LIMIT
+    wait_irq(first_timeout + TIMEOUT_CYCLES + EVENT_SLACK - core_cycle, second_timeout);
+    if (second_timeout < 0) begin
+      missing_event("second TIMEOUT", "the first");
+      return;
+    end
+    check_interval("first TIMEOUT to the second", second_timeout - first_timeout, TIMEOUT_CYCLES, TIMEOUT_CYCLES + EVENT_SLACK);
+
+    // Wait for DONE after the restore word
+    write_register(IRQ_ENABLE, DONE);
+    wait_irq(second_timeout + EVENT_SLACK - core_cycle, done_cycle);
+    if (done_cycle < 0) begin
+      missing_event("DONE", "the second TIMEOUT");
+      return;
+    end
+
+    // Check the stop and its timing
+    check_interval("obs_rst_n to DONE", done_cycle - reset_cycle, 2 * TIMEOUT_CYCLES, 2 * TIMEOUT_CYCLES + 2 * EVENT_SLACK);
+    check_limit_stop(restore_index, second_timeout, done_cycle);
+    expect_irq_status(DONE | ERROR | REPEAT | TIMEOUT, "after the stop");
+
+    // Release the reset and run measurement 0 again
+    avoid_edges();
+    obs_rst_n = 1'b1;
+    progress("obs_rst_n released");
+    expect_idle("after obs_rst_n was released");
+    clear_irq_status(32'hFF);
+    start_run(restore_index);
+    gate_arm(0, 1);
+    gate_wait(marker_period, 100.0);
+    expect_irq_status(32'h0, "after measurement 0 of the next run");
+  endtask
+
+  task automatic test_obs_reset_settle_start();
+    logic [31:0] status_bits;
+    int restore_index;
+    int take_cycle;
+    int timeout_cycle;
+    int done_cycle;
+    prepare_one_bin(1);
+    restore_index = last_word_before(0, 1) + 1;
+    hold_index = restore_index - 1;
+    start_run(restore_index + 1);
+
+    // Assert obs_rst_n while word 24 waits
+    wait_offer(hold_index, 100.0);
+    expect_irq_status(32'h0, "after measurement 0");
+    avoid_edges();
+    obs_rst_n = 1'b0;
+    progress("obs_rst_n asserted while word 24 waits");
+
+    // Release the word 2,000 core cycles later, so the settle begins in reset
+    repeat (2000) @(posedge core_clk);
+    hold_index = -1;
+    wait_words(restore_index, 10.0);
+    take_cycle = accept_cycle[restore_index - 1];
+    progress("word 24 taken with obs_rst_n held");
+
+    // Time the timeout from the word
+    wait_irq(take_cycle + TIMEOUT_CYCLES + EVENT_SLACK - core_cycle, timeout_cycle);
+    if (timeout_cycle < 0) begin
+      missing_event("TIMEOUT", "a settle that began in reset");
+      return;
+    end
+    check_interval("word 24 to TIMEOUT", timeout_cycle - take_cycle, TIMEOUT_CYCLES, TIMEOUT_CYCLES + EVENT_SLACK);
+
+    // Wait for DONE after the restore word
+    // A settle that begins in reset may report only TIMEOUT for its first failure and then needs a second
+    // timeout to reach the limit, so the wait allows two timeouts.
+    write_register(IRQ_ENABLE, DONE);
+    wait_irq(take_cycle + 2 * TIMEOUT_CYCLES + 2 * EVENT_SLACK - core_cycle, done_cycle);
+    if (done_cycle < 0) begin
+      missing_event("DONE", "a settle that began in reset");
+      return;
+    end
+
+    // Check the stop and the bits reported
+    check_limit_stop(restore_index, timeout_cycle, done_cycle);
+    read_register(IRQ_STATUS, status_bits);
+    if ((status_bits & ~OBS_RESET) != (DONE | ERROR | REPEAT | TIMEOUT)) begin
+      fail($sformatf("IRQ_STATUS is 0x%02h after the stop, expected 0x%02h with or without OBS_RESET", status_bits,
+                     DONE | ERROR | REPEAT | TIMEOUT));
+    end else begin
+      progress($sformatf("IRQ_STATUS 0x%02h after the stop, OBS_RESET %0s", status_bits, status_bits[5] ? "reported" : "not reported"));
+    end
+
+    // Check DONE against the failures reported
+    if (status_bits[5]) begin
+      check_interval("word 24 to DONE", done_cycle - take_cycle, TIMEOUT_CYCLES, TIMEOUT_CYCLES + 2 * EVENT_SLACK);
+    end else begin
+      check_interval("word 24 to DONE", done_cycle - take_cycle, 2 * TIMEOUT_CYCLES, 2 * TIMEOUT_CYCLES + 2 * EVENT_SLACK);
+    end
+
+    // Release the reset with the block idle
+    avoid_edges();
+    obs_rst_n = 1'b1;
+    repeat (8) @(posedge obs_clk);
+    expect_idle("after obs_rst_n was released");
+    expect_irq_status(status_bits, "after obs_rst_n was released");
+  endtask
+
   // Watchdog
   initial begin : watchdog
     real limit_us;
@@ -1994,6 +2209,8 @@ module zircon_dpd_tb;
       "capture_errors": test_capture_errors();
       "windows": test_windows();
       "error_stop": test_error_stop();
+      "obs_reset_hold": test_obs_reset_hold();
+      "obs_reset_settle_start": test_obs_reset_settle_start();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     #100;
