@@ -93,7 +93,8 @@
       "+test=windows +seed=3",
       "+test=error_stop",
       "+test=obs_reset_hold",
-      "+test=obs_reset_settle_start"
+      "+test=obs_reset_settle_start",
+      "+test=repeat_timing"
     ]
   },
   "spec": "doc/plan.rst",

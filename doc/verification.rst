@@ -325,9 +325,9 @@ writes START, runs the plant from ``plant.hex`` and ``sine.hex``, and compares t
 JACOBIAN and RECORD windows with the scenario's files. You select a run with ``+test=NAME``.
 
 Sign-off allows twelve runs, and they repeat many times under gate simulation and mutants, so the
-scenarios are folded into eight runs. Together they take about 43 s of CPU, nearly all of it spent
+scenarios are folded into nine runs. Together they take about 43 s of CPU, nearly all of it spent
 evaluating the block: 41.6 s for the first six, as the run record Bench CPU time explains, and under a second
-for each of the two observation-reset runs.
+for each of the last three.
 
 .. list-table::
    :header-rows: 1
@@ -374,6 +374,12 @@ for each of the two observation-reset runs.
      - coef_ready held low on the last word before measurement 1 while obs_rst_n asserts, so the settle begins
        in reset: TIMEOUT and REPEAT 8,192 to 8,224 core cycles after the word is taken, with or without
        OBS_RESET, then the stop on REPEAT_LIMIT 1 with the restore word, ERROR and DONE
+   * - ``test=repeat_timing``
+     - errorstop, 1 bin
+     - where a failed settle and a failed capture resume, by time at the port: a 20 ns obs_rst_n pulse in the
+       settle of measurement 1 must be followed by SETTLE_PERIODS markers again before the capture (6,652 to
+       7,936 core cycles from the release to the next word), and an early marker in the capture of
+       measurement 2 by a new capture at the next marker with no settle (3,199 to 4,480 core cycles)
 
 Assertions in the bench hold the port rule of the interface document: no AXI handshake and no coefficient
 transfer from the fourth edge after a reset asserts through the fourth edge after it releases.
@@ -395,7 +401,10 @@ The first draw of sign-off's mutants (seed 0) caught 46 of 50 on the RTL of comm
 bench of commit 223aee0, above both of sign-off's bars. A survivor in ``axi_regs`` was caught once the master
 changed its address and data after each handshake, and one in the capture adder took its place. With the
 checks in the table below, the same draw catches 48 of 50, all 30 drawn over all modules and 18 of the 20 in
-control logic. The two that survive change nothing that the interface document defines, and the table gives
+control logic. With the RTL frozen at 212e040, the draw takes the condition that sends a failed settle to the
+wait for the observation reset and a failed capture straight to a new capture; inverted, it survived the
+eight runs of that commit, which check events and results but not when a repeat resumes, and
+``test=repeat_timing`` catches it. The two that survive change nothing that the interface document defines, and the table gives
 the reason.
 
 .. list-table::

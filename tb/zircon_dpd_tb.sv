@@ -2189,6 +2189,78 @@ module zircon_dpd_tb;
     expect_irq_status(status_bits, "after obs_rst_n was released");
   endtask
 
+  task automatic test_repeat_timing();
+    logic [31:0] config0;
+    logic [31:0] config1;
+    int marker_period;
+    int settle_periods;
+    int capture_periods;
+    int correlation_cycles;
+    int period_low;
+    int period_high;
+    int latency;
+    int release_cycle;
+    int early_cycle;
+    int first_restore;
+    int second_restore;
+    prepare_one_bin(4);
+    first_restore = last_word_before(0, 1) + 1;
+    second_restore = last_word_before(0, 2) + 1;
+    start_run(last_word_before(0, 3) + 1);
+
+    // Derive the loop timing from the registers
+    read_register(CONFIG0, config0);
+    read_register(CONFIG1, config1);
+    settle_periods = int'(config1[7:0]);
+    capture_periods = 1 << int'(config0[7:4]);
+    correlation_cycles = SAMPLES * ((int'(config0[3:0]) + 4) / 4);
+    period_low = int'(longint'(BEATS) * obs_period_ps / core_period_ps);
+    period_high = period_low + 1;
+
+    // Allow 128 core cycles for the FIFO and port crossings and the correlation pipeline, whose latencies the
+    // interface leaves free. Only the upper bounds use it.
+    latency = 4 * EVENT_SLACK;
+
+    // Take word 24 just after a marker
+    gate_arm(0, 1);
+    gate_wait(marker_period, 100.0);
+    expect_irq_status(32'h0, "after measurement 0");
+
+    // Pulse obs_rst_n after the second settle marker of measurement 1
+    gate_arm(0, 2);
+    wait_beat(marker_period + 2, 64);
+    pulse_resets(1'b0, 1'b0, 1'b1, 1'b0, 20.0);
+    release_cycle = core_cycle;
+    progress("obs_rst_n pulsed for 20 ns between the second and third settle markers");
+    repeat (100) @(posedge core_clk);
+    expect_irq_status(OBS_RESET | REPEAT, "after obs_rst_n in the settle");
+    clear_irq_status(OBS_RESET | REPEAT);
+
+    // Time the restarted settle by the word after measurement 1
+    // Every settle marker counted must be written after the release, so the capture closes at least
+    // settle_periods + capture_periods periods after it, and at most one period later.
+    wait_words(first_restore + 1, 100.0);
+    check_interval("obs_rst_n release to the word after measurement 1", accept_cycle[first_restore] - release_cycle,
+                   (settle_periods + capture_periods) * period_low + correlation_cycles,
+                   (settle_periods + capture_periods + 1) * period_high + correlation_cycles + latency);
+
+    // Fail the capture of measurement 2 with an early marker
+    gate_wait(marker_period, 100.0);
+    early_marker_period = marker_period + settle_periods + 1;
+    wait_beat(early_marker_period, EARLY_BEAT + 1);
+    early_cycle = core_cycle;
+    progress($sformatf("early marker in period %0d, the first of the capture", early_marker_period));
+
+    // Time the repeated capture by the word after measurement 2
+    // The repeat opens at the first marker after the drain, with no settle in between.
+    wait_words(second_restore + 2, 100.0);
+    check_interval("early marker to the word after measurement 2", accept_cycle[second_restore] - early_cycle,
+                   capture_periods * period_low + correlation_cycles,
+                   (capture_periods + 1) * period_high + correlation_cycles + latency);
+    expect_irq_status(PERIOD | REPEAT, "after the repeated capture");
+    check_port_complete();
+  endtask
+
   // Watchdog
   initial begin : watchdog
     real limit_us;
@@ -2211,6 +2283,7 @@ module zircon_dpd_tb;
       "error_stop": test_error_stop();
       "obs_reset_hold": test_obs_reset_hold();
       "obs_reset_settle_start": test_obs_reset_settle_start();
+      "repeat_timing": test_repeat_timing();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     #100;
