@@ -37,7 +37,8 @@ REPAIR_INPUTS := $(SESSION) flow/repair.tcl flow/hold_guard.tcl flow/spares.tcl 
 GROUTE_INPUTS := $(SESSION) flow/global_route.tcl flow/hold_guard.tcl flow/rebalance.tcl flow/groute_shift_hold.tcl flow/report.tcl flow/clock_report.tcl \
   flow/timing_report.tcl flow/zircon_dpd/clock.tcl constraints/func.sdc constraints/shift.sdc
 ROUTE_INPUTS := $(SESSION) flow/route.tcl constraints/func.sdc
-ECO_INPUTS := $(SESSION) flow/extract.tcl flow/eco.tcl flow/eco_floors.tcl flow/eco_route.tcl flow/hold_guard.tcl flow/report.tcl flow/timing_report.tcl constraints/func.sdc
+ECO_INPUTS := $(SESSION) flow/extract.tcl flow/eco.tcl flow/eco_floors.tcl flow/eco_route.tcl flow/hold_guard.tcl flow/report.tcl flow/timing_report.tcl \
+  constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS := $(SESSION) flow/final.tcl flow/report.tcl flow/clock_report.tcl flow/timing_report.tcl flow/layout_image.py flow/zircon_dpd/clock.tcl constraints/func.sdc
 GDS_INPUTS := flow/gds.py
 VIEWS_INPUTS := $(SESSION) flow/views.tcl scripts/check_hold_repair.tcl constraints/func.sdc constraints/shift.sdc
@@ -192,8 +193,11 @@ $(BUILD_DIR)/9_eco.odb: $(BUILD_DIR)/9_eco.sha
 	EXTRACT_DB=$(BUILD_DIR)/8_route.odb EXTRACT_SPEF=$(BUILD_DIR)/eco_before.spef $(OPENROAD) flow/extract.tcl 2>&1 | \
 	  tee $(LOG_DIR)/9_extract.log | (grep --line-buffered -E '(ERROR|^Error|^extract:)' || true)
 	@rm -f $(BUILD_DIR)/9_eco_unrouted.odb $(BUILD_DIR)/eco_strip_nets.txt
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/9_eco.log | \
+	ECO_MODE=func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/9_eco.log | \
 	  (grep --line-buffered -E '(ERROR|^Error|^eco:|^timing:|^Design area|^cells|^setup|^worst|^tns|^violations|RSZ-00(3|4|5|6)|DPL-00)' || true)
+	@test -s $(BUILD_DIR)/9_eco_unrouted.odb
+	ECO_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/9_eco_shift.log | \
+	  (grep --line-buffered -E '(ERROR|^Error|^eco:|^ports:|^timing:|^Design area|^cells|^setup|^worst|^tns|^violations|RSZ-00(3|4|5|6)|DPL-00)' || true)
 	@test -s $(BUILD_DIR)/9_eco_unrouted.odb
 	@# Each routing attempt is a session of its own; one that stops on a pin without access point lists its net
 	@# for the next and leaves no database.

@@ -1,16 +1,31 @@
 # Timing ECO on the routed design
 
+# The ECO runs once per mode (ECO_MODE), func on the routed database and then shift on func's result. In run
+# 019 the routed design met every floor in func, and sign-off then read shift hold at FF at -3.9 ps, from
+# scan_in[7] to the SI pin of u_coef/write_pointer[0], since the last shift repair had been at global route.
+set eco_mode func
+if {[info exists ::env(ECO_MODE)]} {
+  set eco_mode $::env(ECO_MODE)
+}
+if {$eco_mode ni {func shift}} {
+  error "eco: ECO_MODE is $eco_mode, not func or shift"
+}
+set eco_tag [expr {$eco_mode eq "func" ? "9_eco" : "9_eco_shift"}]
+
 source flow/openroad.tcl
 source flow/hold_guard.tcl
 source flow/report.tcl
 source flow/timing_report.tcl
 load_libraries $corners_all
-read_db $build_dir/8_route.odb
+if {$eco_mode eq "func"} {
+  read_db $build_dir/8_route.odb
+} else {
+  read_db $build_dir/9_eco_unrouted.odb
+}
 set ::clock_tree_built 1
-read_sdc_deferred constraints/func.sdc
+read_sdc_deferred constraints/$eco_mode.sdc
 set_flow_parasitics
 set_dont_use $dont_use_cells
-unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 
 # Time the routed wires
@@ -19,13 +34,19 @@ set block [ord::get_db_block]
 foreach corner $corners_all {
   read_spef -corner $corner $build_dir/eco_before.spef
 }
+
+# Set the port budgets, then free scan_en
+# In shift, the budgets are set with scan_en held as the constraints hold it, as sign-off sets them, and
+# scan_en is then freed so that the clock gates pass scan_clk to the gated registers and SRAM pins. A net
+# that the func session changed has no wire and no SPEF entry, and is timed without parasitics.
 set_port_budgets
-report_corner_slacks $report_dir/9_eco_before.txt $corners_all
+unset_case_analysis [get_ports scan_en]
+report_corner_slacks $report_dir/${eco_tag}_before.txt $corners_all
 
 # Count the endpoints to mend, under the floors of flow/eco_floors.tcl
 source flow/eco_floors.tcl
 set failing [failing_endpoints]
-puts "eco: $failing endpoints over all corners have setup under $setup_floor_ps ps or hold under $hold_floor_ps ps before the ECO"
+puts "eco: $failing endpoints over all corners have setup under $setup_floor_ps ps or hold under $hold_floor_ps ps in $eco_mode before the ECO"
 
 # Lock the placed cells
 # Only the cells that repair adds or resizes may then move in legalization.
@@ -63,13 +84,15 @@ foreach net [$block getNets] {
   dict set held_wires [$net getName] [list $net $wire [llength [$net getITerms]]]
 }
 puts "eco: [dict size $held_wires] wires held aside"
-unset_case_analysis [get_ports test_mode]
-if {$eco_repair_design} {
-  repair_design -slew_margin 10 -verbose
+if {$eco_mode eq "func"} {
+  unset_case_analysis [get_ports test_mode]
+  if {$eco_repair_design} {
+    repair_design -slew_margin 10 -verbose
+  }
+  puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations with test_mode free"
+  report_check_types -max_slew -max_capacitance -violators > $report_dir/9_eco_electrical.txt
+  set_case_analysis 0 [get_ports test_mode]
 }
-puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations with test_mode free"
-report_check_types -max_slew -max_capacitance -violators > $report_dir/9_eco_electrical.txt
-set_case_analysis 0 [get_ports test_mode]
 
 # Repair setup to its floor, then hold with a margin for the rerouted wires, keeping the setup floor
 if {$failing > 0} {
@@ -132,7 +155,19 @@ dict for {name held} $held_wires {
   incr restored
 }
 puts "eco: $restored wires put back"
-puts "eco: [dict size $touched] nets to route again"
+
+# Keep the nets that the func session left for the router
+if {$eco_mode eq "shift" && [file exists $build_dir/eco_route_needed]} {
+  set channel [open $build_dir/eco_route_needed]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    set net [$block findNet $name]
+    if {$name ne "" && $net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+  close $channel
+}
+puts "eco: [dict size $touched] nets to route again after the $eco_mode session"
 
 # Save the repaired design for the routing sessions
 # Ending the incremental global route takes the wires off every net that changed while it was open, so with
@@ -140,11 +175,11 @@ puts "eco: [dict size $touched] nets to route again"
 # (flow/eco_route.tcl), so that a router stop can be met with a fresh session.
 file delete -force $build_dir/eco_route_needed
 if {[dict size $touched] > 0} {
-  global_route -end_incremental -congestion_report_file $report_dir/9_eco_congestion.rpt
+  global_route -end_incremental -congestion_report_file $report_dir/${eco_tag}_congestion.rpt
   set marker [open $build_dir/eco_route_needed w]
   puts $marker [join [lsort [dict keys $touched]] "\n"]
   close $marker
 }
 write_db $build_dir/9_eco_unrouted.odb.tmp
 file rename -force $build_dir/9_eco_unrouted.odb.tmp $build_dir/9_eco_unrouted.odb
-puts "eco: repaired design saved, [dict size $touched] nets for the router"
+puts "eco: repaired design saved after the $eco_mode session, [dict size $touched] nets for the router"
