@@ -196,8 +196,10 @@ $(BUILD_DIR)/9_eco.odb: $(BUILD_DIR)/9_eco.sha
 	ECO_MODE=func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/9_eco.log | \
 	  (grep --line-buffered -E '(ERROR|^Error|^eco:|^timing:|^Design area|^cells|^setup|^worst|^tns|^violations|RSZ-00(3|4|5|6)|DPL-00)' || true)
 	@test -s $(BUILD_DIR)/9_eco_unrouted.odb
-	ECO_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/9_eco_shift.log | \
-	  (grep --line-buffered -E '(ERROR|^Error|^eco:|^ports:|^timing:|^Design area|^cells|^setup|^worst|^tns|^violations|RSZ-00(3|4|5|6)|DPL-00)' || true)
+	for corner in ss tt ff; do \
+	  ECO_MODE=shift ECO_CORNER=$$corner $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/9_eco_shift_$$corner.log | \
+	    (grep --line-buffered -E '(ERROR|^Error|^eco:|^ports:|^timing:|^Design area|^cells|^setup|^worst|^tns|^violations|RSZ-00(3|4|5|6)|DPL-00)' || true) || exit 1; \
+	done
 	@test -s $(BUILD_DIR)/9_eco_unrouted.odb
 	@# Each routing attempt is a session of its own; one that stops on a pin without access point lists its net
 	@# for the next and leaves no database.

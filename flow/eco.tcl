@@ -1,8 +1,9 @@
 # Timing ECO on the routed design
 
-# The ECO runs once per mode (ECO_MODE), func on the routed database and then shift on func's result. In run
-# 019 the routed design met every floor in func, and sign-off then read shift hold at FF at -3.9 ps, from
-# scan_in[7] to the SI pin of u_coef/write_pointer[0], since the last shift repair had been at global route.
+# The ECO runs once in func on the routed database, then in shift on func's result once per corner
+# (ECO_MODE, ECO_CORNER). In run 019 the routed design met every floor in func, and sign-off then read shift
+# hold at FF at -3.9 ps, from scan_in[7] to the SI pin of u_coef/write_pointer[0], since the last shift
+# repair had been at global route.
 set eco_mode func
 if {[info exists ::env(ECO_MODE)]} {
   set eco_mode $::env(ECO_MODE)
@@ -10,12 +11,23 @@ if {[info exists ::env(ECO_MODE)]} {
 if {$eco_mode ni {func shift}} {
   error "eco: ECO_MODE is $eco_mode, not func or shift"
 }
-set eco_tag [expr {$eco_mode eq "func" ? "9_eco" : "9_eco_shift"}]
+set eco_tag 9_eco
+if {$eco_mode eq "shift"} {
+  set eco_tag 9_eco_shift_$::env(ECO_CORNER)
+}
 
 source flow/openroad.tcl
 source flow/hold_guard.tcl
 source flow/report.tcl
 source flow/timing_report.tcl
+# Load one corner in shift
+# The port budgets take the register nearest the mean clock arrival, and with several corners loaded that
+# register is chosen at one corner and kept at the others. In run 019's shift session with three corners it
+# was u_capture/words[221], which read the scan_in[7] path at +2.6 ps at FF, where sign-off, with one corner
+# per session, chose a lane register and read -3.9 ps. Each shift session therefore loads one corner.
+if {$eco_mode eq "shift"} {
+  set corners_all [list $::env(ECO_CORNER)]
+}
 load_libraries $corners_all
 if {$eco_mode eq "func"} {
   read_db $build_dir/8_route.odb
