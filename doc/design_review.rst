@@ -200,8 +200,8 @@ findings, one of which was shown to be wrong.
        points at three lanes. Three lanes place 15 macros where the requirements place 16, and a
        measurement takes 12,288 cycles against the goal of 8,224.
      - high
-     - LANES stays 4. The planned size is corrected to about 58,000 cells at synthesis. The excess lies
-       outside the lanes, mostly in the capture FIFO's flop storage, and no function is cut or cell added.
+     - LANES stays 4, and synthesis stays about 15% over the planned 50,000 cells, inside the 75,000 at
+       which the sign-off limits fail it. The excess lies outside the lanes, mostly in the capture FIFO's flop storage, and no function is cut or cell added.
      - the first-synthesis record per unit (run 001), the size section of the plan, and the measurement
        goal in every sign-off run
    * - 20

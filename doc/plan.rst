@@ -55,11 +55,11 @@ Sizes and parameters
      - 8 entries of 41 bits
      - core_clk to tx_clk
 
-The planned size was about 50,000 cells at four lanes. The first synthesis of the frozen RTL counted 57,648
+The planned size is about 50,000 cells at four lanes. The first synthesis of the frozen RTL counted 57,648
 (run 002), 5,803 a lane, and three lanes would count about 51,845. ``LANES`` stays 4 all the same. Each lane
 reads its own twiddle table, so three lanes would place 15 macros where the requirements place 16, and a
-measurement would take 12,288 cycles instead of 8,192. The planned size is therefore about 58,000 cells at
-synthesis. The lanes came in under their estimate, and the excess lies in the other units:
+measurement would take 12,288 cycles instead of 8,192. Synthesis therefore stays about 15% over the planned
+size, inside the 75,000 cells (1.5 times the plan) at which the sign-off limits fail it. The lanes came in under their estimate, and the excess lies in the other units:
 
 .. list-table::
    :header-rows: 1

@@ -278,3 +278,13 @@ measures the figure was not reached. Area is the standard-cell and macro area th
      - 24 (ECO router); sign-off routing and DRC passed
      - 19,422 (59%) at global route
      - run018_release11_candidate.rst
+   * - 019
+     - commit 212e040 (RTL freeze of the observation-reset mend); its flow from a clean clone (``make views``), sign-off at 9100b16 with its views
+     - sign-off (FAIL: slack, shift hold at FF on scan_in[7]); every SRAM lead 5.4 ps or more at the first global route, 3.4 ps routed; IR 0.83% VDD, 0.71% VSS
+     - +41.6 (sign-off; +24.0 at global route; the ECO changed nothing)
+     - 0.0
+     - -3.9 (sign-off, shift at FF, scan_in[7] to u_coef/write_pointer[0] SI); func +33.4 / +18.0 / +8.0
+     - 0
+     - 0
+     - 19,409 (59%) at global route
+     - run019_obs_reset_freeze.rst
