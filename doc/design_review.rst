@@ -95,7 +95,7 @@ First review
        1% per rail from its pins, and the chip's grid takes the other 1%. The feed points model the chip's
        M8 straps, and the integration notes state both shares.
      - the integration notes, which state the feed pitch (21.6 um) and the chip's share (1%); the ir check
-       of the sign-off run, to come under the 1% limit (runs 008 and 009 read VDD 0.81%, VSS 0.70%)
+       of run 020, release 1.1's sign-off run, under the 1% limit (VDD 0.83%, VSS 0.71%)
    * - 11
      - The scan mux and a clock gate add about 75 ps at SS to a tree near 300 ps, so insertion reaches about
        375 ps against 350.
@@ -114,8 +114,8 @@ First review
      - medium
      - The planned size is set to 50,000 cells, so synthesis fails above 75,000. The size is also held by the
        first-synthesis count, the lane rule and the utilization check at placement.
-     - runs 001 to 003 (the outline resized to 53.3% at the floorplan when the RTL shrank), and the
-       floorplan check in CI
+     - sign-off's size check (run 019: 53,573 cells without buffers and ties, at most 75,000), runs 001 to
+       003 (the outline resized to 53.3% at the floorplan when the RTL shrank), and the floorplan check in CI
 
 Second review
 -------------
@@ -291,9 +291,8 @@ come says so.
      - Each tree's share of the trunk is 350 ps less its latest func arrival at SS. The scan_clk pin sits
        between the core_clk and axi_clk muxes and its head buffer feeds both. The rebalance and the chain
        search take shift insertion as a limit.
-     - the clock-tree check in shift per tree at SS, TT and FF: 342.5 ps for core_clk at SS on run 018, the
-       first full run of release 1.1's flow (run 012: 416.1 ps for core_clk and 376.9 ps for axi_clk); the
-       release 1.1 run (to come)
+     - the clock-tree check in shift per tree at SS, TT and FF: 337.4 ps for core_clk at SS on run 020,
+       release 1.1's sign-off run (run 012: 416.1 ps for core_clk and 376.9 ps for axi_clk)
    * - 28
      - A shift clock check built on the shift constraints, with scan_en held at 1, sees no clock at any SRAM
        pin or gated register (9,814 endpoints in run 010), so a gated register at 400 ps would pass the
@@ -313,8 +312,8 @@ come says so.
        routed. Where the floor is missed, the paths that hold it are read and the limiting change is
        named; the SRAM taps come before the hold-area changes.
      - the global-route and routed setup figures of each deciding run in the run records (run 018: +25.1 ps
-       at global route, +6.9 ps routed, +27.1 ps after the ECO's setup floor of 20 ps), and the release 1.1
-       run (to come)
+       at global route, +6.9 ps routed, +27.1 ps after the ECO's setup floor of 20 ps; runs 019 and 020:
+       +24.0 ps at global route, +41.6 ps routed and at sign-off)
    * - 30
      - The spare cells add about 1% to the cell area. Left in the hold share's denominator, about 97 um2 of
        spares bring run 013's 582.4 um2 of hold cells to 5.97% without removing one hold cell.
@@ -323,7 +322,7 @@ come says so.
        has its own goal in um2.
      - the hold-repair check, which reports the spare area on its own line and judges both goals
        (check_hold_repair_target_fails fails on release 1.0's report): 3.40% and 43.86 um2 of scan shift on
-       run 018, spares 101.3 um2 apart; the release 1.1 run (to come)
+       run 018, spares 101.3 um2 apart; 3.36% and 45.7 um2 on run 020, release 1.1's sign-off run
    * - 31
      - Moving only scan_in and scan_out to a minimum delay of 0 leaves 204 functional inputs and 84 outputs
        at a 2,000 ps minimum in shift, so their hold checks still cannot fail, and the shift SDC handed to
@@ -331,8 +330,9 @@ come says so.
      - high
      - Every port's minimum is 0 in shift, with no hold exception.
      - the shift constraints and the sign-off configuration's shift port budget (minimum 0), read by
-       sign-off in run 018 (sdc passed; shift hold at FF +2.8 ps, on a crossing path, not a port); the
-       release 1.1 run (to come)
+       sign-off in run 018 (sdc passed; shift hold at FF +2.8 ps, on a crossing path, not a port); run 019,
+       whose sign-off failed on shift hold at FF at a port (-3.9 ps, scan_in[7]), and run 020, whose ECO
+       repairs shift hold one corner per session (+7.7 ps at FF)
    * - 32
      - The spare D flops are off the chains with their clocks tied off, while the plan said the reset
        synchronizers' flops were the only ones outside scan. A chain check that allows unscanned flops would

@@ -2,14 +2,12 @@ Zircon-DPD integration notes
 ============================
 
 ``zircon_dpd`` is the spur-nulling predistortion engine of one transmit chain, hardened as one flat block with
-16 SRAM macros. You place it four times on the chip, once per chain. The Liberty views, the abstract and the
-constraints of both modes are committed in the repository's ``views/`` folder. They were written from run
-010's final database by the views stage of release 1.0. Run 012, the release's own sign-off run, rebuilt
-the same final database and the same views byte for byte, so each figure on this page holds for both runs
-and names run 010, where it was first read. Both runs pass the sign-off command and every one of the block
-plan's own targets. Pin positions were read from run
-009's abstract; the floorplan and pin placement did not change between the two runs. The ports and
-registers are described in the interface document, and the structure behind them in the block plan.
+16 SRAM macros. You place it four times on the chip, once per chain. The Liberty views, the abstract, the
+constraints of both modes and the spare-cell list are committed in the repository's ``views/`` folder. They
+were written from the final database of run 020, the sign-off run of release 1.1, and every figure on this
+page is read from that run unless it names another. Run 020 passes every check of the sign-off command and
+every target of the block plan. The ports and registers are described in the
+interface document, and the structure behind them in the block plan.
 
 Outline and keep-out
 --------------------
@@ -27,9 +25,7 @@ rest of the outline  M1 to M7 (M7 for supply pins and a few signals)   M8 and M9
 ===================  ================================================  =============================================
 
 The abstract obstructs M1 to M7 over the whole outline and M8, M9 and Pad over the keep-out only, so your
-M8 supply straps can cross the block (see Supply). The GDS holds no shape above M7. Note that abstracts
-written before release 1.0, run 010's own among them, obstruct M8, M9 and Pad over the whole outline: use the
-committed one. Straps that would cross
+M8 supply straps can cross the block (see Supply). The GDS holds no shape above M7. Straps that would cross
 the keep-out must end at its east edge (x = 36 um). The GDS also holds the outline on layer 235/0 and, over
 the keep-out, the placement blockage as one shape on layer 31/0.
 
@@ -44,7 +40,7 @@ order, not their index, so take each bit's position from the abstract.
 Observation input, west edge above the keep-out:
 
 =================================  ===========  ====================================
-Pins                               Side, layer  Position y, run 009 (um)
+Pins                               Side, layer  Position y, run 020 (um)
 =================================  ===========  ====================================
 obs_data[127:0]                    west, M4     67.164 to 79.644
 obs_marker, obs_rst_n, obs_valid   west, M4     70.332, 72.540, 76.476
@@ -54,7 +50,7 @@ obs_clk                            west, M4     79.740
 Coefficient port, east edge:
 
 =========================================  ===========  =================================================
-Pins                                       Side, layer  Position y, run 009 (um)
+Pins                                       Side, layer  Position y, run 020 (um)
 =========================================  ===========  =================================================
 coef_data[35:0]                            east, M4     21.852 (bit 0), the other bits 22.812 to 26.076
 tx_rst_n, tx_clk, coef_valid, coef_ready   east, M4     21.948, 22.044, 22.140, 22.236
@@ -64,7 +60,7 @@ coef_index[4:0]                            east, M4     22.332 to 22.716, bit 4 
 Test port, north edge east of the north macros:
 
 ===================  ===========  ====================================
-Pins                 Side, layer  Position x, run 009 (um)
+Pins                 Side, layer  Position x, run 020 (um)
 ===================  ===========  ====================================
 scan_en              north, M5    147.324
 scan_out[7:0]        north, M5    147.420 to 148.092, bit 0 westmost
@@ -75,7 +71,7 @@ scan_in[7:0]         north, M5    160.572 to 161.244, bit 7 westmost
 Register port, north-east:
 
 ==============================================  ===========  ========================
-Pins                                            Side, layer  Position x, run 009 (um)
+Pins                                            Side, layer  Position x, run 020 (um)
 ==============================================  ===========  ========================
 axi_rst_n, irq                                  north, M5    163.356, 163.452
 s_axi_* except the four below                   north, M5    163.548 to 175.164
@@ -87,7 +83,7 @@ Main clock and reset, north edge near its centre (x = 111.456 um), 192 nm deep a
 hand, because the pin placer finds no slot over the north macros:
 
 =====================  ===========  ========================
-Pins                   Side, layer  Position x, run 009 (um)
+Pins                   Side, layer  Position x, run 020 (um)
 =====================  ===========  ========================
 core_clk, core_rst_n   north, M5    111.468, 111.948
 =====================  ===========  ========================
@@ -101,7 +97,7 @@ so set the orientation of any other placement yourself.
 =========================  ==========  ===========  ===========  ===========  ===========================
 Orientation                Keep-out    Observation  Coefficient  North group  Status
 =========================  ==========  ===========  ===========  ===========  ===========================
-N                          south-west  west         east         north        built and checked in run 010
+N                          south-west  west         east         north        built and checked in run 020
 FN (mirrored about y)      south-east  east         west         north        not checked
 FS (mirrored about x)      north-west  west         east         south        not checked
 S (rotated 180 degrees)    north-east  east         west         south        not checked
@@ -131,17 +127,17 @@ M7 pin of the same net is a feed point, taken as an ideal supply. The sign-off c
 points, written from the floorplan by ``make sources``. If your straps are further apart or offset, the
 block's drop is larger than stated and must be computed again with your points.
 
-====  ===========  =================================
-Net   Feed points  Static drop, run 010 (limit 2%)
-====  ===========  =================================
-VDD   139          0.88%
-VSS   143          0.70%
-====  ===========  =================================
+====  ===========  ====================
+Net   Feed points  Static drop, run 020
+====  ===========  ====================
+VDD   139          0.831%
+VSS   143          0.705%
+====  ===========  ====================
 
 The drop is taken at TT on the workload's power (see Power). The drops of the block and the chip add, and
 the specification holds static drop within 2% per rail in all. The block takes 1% from its feed points, so
 your grid may drop at most the other 1% from the supply down to the M8 straps at the feed points. Budget
-with the block's 1% and not with the measured figure, because the SRAM power under it is an estimate.
+with the block's share and not with the measured figure, because the SRAM power under it is an estimate.
 
 Clocks
 ------
@@ -163,11 +159,11 @@ two clocks in both directions, so a larger difference is not covered by the bloc
 at the pins and not at the block's registers, because the difference between the block's own trees is
 already inside its timing. Timing with the Liberty views does not show these internal paths.
 
-scan_clk enters on the north edge between the core_clk and axi_clk muxes. From release 1.1 on, a head buffer
-at the pin drives those two muxes and a trunk with repeaters drives the obs_clk and tx_clk muxes. The
-flow and the project's clock-tree check then hold every tree's latest register or SRAM clock pin within 350
-ps of the scan_clk pin in shift, as of its own pin in func. The table below gives release 1.0's figures
-until release 1.1's run replaces them.
+scan_clk enters on the north edge between the core_clk and axi_clk muxes. A head buffer at the pin drives
+those two muxes, and a trunk with repeaters drives the obs_clk and tx_clk muxes. The flow and the project's
+clock-tree check hold every tree's latest register or SRAM clock pin within 350 ps of the scan_clk pin in
+shift, as of its own pin in func. In run 020 the latest shift arrival is 337.4 ps, on the core_clk tree at
+SS.
 
 The insertion delay from each pin to the block's registers and SRAM clock pins is given as mean (earliest to
 latest). The functional rows come from the project's clock-tree check on the routed design and the scan_clk
@@ -175,13 +171,13 @@ row from the sign-off clock figures. The Liberty views carry each functional tre
 clock-tree path arcs of their own, which do not match the table exactly.
 
 =========================  ======================  ======================  ======================
-Clock, run 010 (ps)        SS                      TT                      FF
+Clock, run 020 (ps)        SS                      TT                      FF
 =========================  ======================  ======================  ======================
-core_clk                   287.3 (260.3 to 319.8)  217.9 (192.7 to 248.1)  180.7 (156.0 to 209.6)
-axi_clk                    323.9 (320.4 to 328.3)  242.6 (239.2 to 247.0)  197.7 (194.3 to 202.4)
-obs_clk                    125.1 (120.3 to 136.9)  94.6 (90.2 to 102.2)    78.3 (73.9 to 83.5)
-tx_clk                     162.2 (149.5 to 177.3)  121.8 (113.2 to 130.8)  100.0 (93.3 to 106.7)
-scan_clk, shift, mean      374.4                   279.0                   226.7
+core_clk                   287.8 (251.6 to 318.5)  217.9 (187.2 to 243.7)  180.4 (152.9 to 203.9)
+axi_clk                    301.4 (295.6 to 306.6)  226.1 (220.6 to 230.8)  184.7 (178.9 to 189.3)
+obs_clk                    121.2 (118.2 to 130.5)  91.5 (88.5 to 96.6)     75.6 (72.6 to 78.4)
+tx_clk                     155.1 (153.9 to 164.2)  116.4 (115.5 to 120.2)  95.5 (94.4 to 97.5)
+scan_clk, shift, mean      298.7                   229.7                   192.6
 =========================  ======================  ======================  ======================
 
 Port budgets
@@ -235,14 +231,14 @@ synchronizers and puts every clock tree on scan_clk.
 Scan
 ----
 
-Every flop except the two cleared flops of each reset synchronizer is on a chain, and chain i runs from
-scan_in[i] to scan_out[i]. Shift with test_mode and scan_en high, the four resets high and scan_clk at up to
-100 MHz. The chains are SDFH flops, which have only an inverted output, so a chain inverts the pattern that
-you shift through it. A DLL lockup latch sits wherever a chain passes from one clock tree to the next
-(DLLx1, except scan_lockup_7_3, which placement repair sized to DLLx2 in run 010).
+Every flop except the two cleared flops of each reset synchronizer and the spare flops (see Spare cells) is
+on a chain, and chain i runs from scan_in[i] to scan_out[i]. Shift with test_mode and scan_en high, the four
+resets high and scan_clk at up to 100 MHz. The chains are SDFH flops, which have only an inverted output, so
+a chain inverts the pattern that you shift through it. A DLL lockup latch sits wherever a chain passes from
+one clock tree to the next (DLLx1, except scan_lockup_7_3, which placement repair sized to DLLx2 in run 020).
 
 =======  ================  ================================  ==============
-Chain    Flops, run 010    Trees from scan_in to scan_out    Lockup latches
+Chain    Flops, run 020    Trees from scan_in to scan_out    Lockup latches
 =======  ================  ================================  ==============
 0        1,211             obs_clk, core_clk                 1
 1 to 3   1,211 each        core_clk                          0
@@ -279,27 +275,31 @@ analysis, every gated register and every SRAM pin is therefore untimed in shift 
 010's netlist, listed by ``check_setup -unconstrained_endpoints``). For hold, run ``unset_case_analysis``
 on scan_en after reading the constraints and time every endpoint, the scan flops' D pins included, since
 sign-off times them in shift too. The SE pins are then unconstrained, which is expected. Timed that way,
-run 012's netlist reads the sign-off's shift hold at every corner (+30.3, +17.6 and +7.4 ps at SS, TT and
-FF).
+run 020's netlist reads +33.4, +18.0 and +7.8 ps of shift hold at SS, TT and FF. The sign-off reads +28.7
+and +15.9 ps at SS and TT (see Hold margin for flat timing), on the s_axi_wstrb[1] input, because the port
+budgets count from the register nearest scan_clk's mean arrival, which each timing session chooses for
+itself.
 
 Hold margin for flat timing
 ---------------------------
 
 The block plan keeps 5 ps of hold slack at every corner in both modes, so that flat timing at the chip can
-read hold inside the block a little worse and still pass. Run 010 keeps it in both modes.
+read hold inside the block a little worse and still pass. Run 020 keeps it in both modes at every corner.
 
 =========================================  ========  ========  ========
-Worst hold slack, sign-off, run 010        SS        TT        FF
+Worst hold slack, sign-off, run 020        SS        TT        FF
 =========================================  ========  ========  ========
-func                                       +30.3 ps  +17.6 ps  +7.4 ps
-shift                                      +30.3 ps  +17.6 ps  +7.4 ps
+func                                       +33.4 ps  +18.0 ps  +8.0 ps
+shift                                      +28.7 ps  +15.9 ps  +7.7 ps
 =========================================  ========  ========  ========
 
-The path at FF is the write data of the g_lane[3] twiddle table into its SRAM
-(g_lane[3].u_lane/u_table/write_data_held[4] to the macro's wd_in[4]) in both modes, since the SRAM and
-its input register share a tree. With scan_en held at 1, OpenSTA leaves that path untimed in shift and
-reports an observation FIFO scan link at +12.0 ps instead (u_obs_capture/storage[581] to storage[841]; see
-Scan). Expect these endpoints first in your flat timing.
+The worst func path at FF runs inside the sequencer (u_sequencer/bin_index[157] to
+u_sequencer/lane_bin_index[25]). The worst shift path at FF is the scan_in[7] input into the scan input of
+u_coef/write_pointer[0], the first flop of chain 7, and at SS and TT it is s_axi_wstrb[1] into
+u_regs/access_strobe[1]. At FF the scan_in budget is set against a register whose clock arrives at 178.8 ps,
+while this flop's clock arrives at 232.2 ps, so an input that changes right at the edge must pass the three
+hold buffers on that input to reach the flop late enough. Your shift timing at the chip must show that
+scan_in[7] holds long enough for this flop. Expect these endpoints first in your flat timing.
 
 Flat timing reads hold worse than the block alone for three reasons. The block was timed with each clock pin
 driven by a BUFx4_ASAP7_75t_R from an ideal edge, while your clock arrives with your tree's slew, which moves
@@ -311,10 +311,11 @@ hold uncertainty (10 ps, and 25 ps between core_clk and axi_clk) so that your fi
 Hand-off views
 --------------
 
-Every view comes from run 010's final database and its extraction, written by the views stage of release
-1.0 (``make views``). The three Liberty views, the LEF and the two SDC files are committed in ``views/``, and
-the release's own sign-off run (run 012) rebuilt them and found them equal to the committed files. The GDS, netlist,
-SPEF and reports are built by ``make views`` into ``build/zircon_dpd/views/`` and handed over from there.
+Every view comes from run 020's final database and its extraction, written by the views stage
+(``make views``). The three Liberty views, the LEF, the two SDC files and the spare-cell list are committed
+in ``views/`` at commit f830f94, and run 020's sign-off found them equal to the ones that the run built. The
+GDS, netlist, SPEF and reports are built by ``make views`` into ``build/zircon_dpd/views/`` and handed over
+from there.
 
 ===========================  ===========================  ===========================  ========================
 View                         Written                      Use it for                   Do not use it for
@@ -349,17 +350,17 @@ clock-to-output. In the hold-repair report a cell that serves several classes co
 Spare cells
 -----------
 
-From release 1.1 on, the block carries spare cells for a metal-only ECO: about 1% of its standard-cell area
-(900 cells, 101.3 um2, 1.14% at the repair stage of run 018) in 25 clusters on a grid of about 30 um, in
-every tile of 31.8 x 29.4 um that the macro rows and the keep-out leave room for. Each input is tied off
-through a TIEHI or TIELO cell of its own cluster (the NOR2 inputs high, every other input low) and each
-output is open. The cells are fixed and dont_touch, so no repair or legalization moves or resizes them,
-and the spare flop is on no scan chain and no clock tree: its clock input is tied low like the rest. The
-scan check names the spare flops and fails on any other flop off the chains. ``zircon_dpd_spare_cells.txt``
-in the views lists every spare cell with its master and its lower-left corner in the block's own
-coordinates (orientation N). The clusters:
+The block carries spare cells for a metal-only ECO, about 1% of its standard-cell area (900 cells, 101.3 um2,
+1.14% at the repair stage of run 020). They stand in 25 clusters on a grid of about 30 um, one in every tile
+of 31.8 x 29.4 um that the macro rows and the keep-out leave room for. Each input is tied off through a TIEHI
+or TIELO cell of its own cluster (the NOR2 inputs high, every other input low) and each output is open. The
+cells are fixed and dont_touch, so no repair or legalization moves or resizes them. The spare flop is on no
+scan chain and no clock tree, because its clock input is tied low like the other inputs. The scan check
+names the spare flops and fails on any other flop off the chains. ``zircon_dpd_spare_cells.txt`` in the
+views lists every spare cell with its master and its lower-left corner in the block's own coordinates
+(orientation N). The clusters:
 
-.. Printed by scripts/spare_table.py from run 018's reports/spare_cells.txt. Do not edit.
+.. Printed by scripts/spare_table.py from run 020's reports/spare_cells.txt. Do not edit.
 
 25 clusters, 900 cells. Every cluster holds the same cells:
 4 AO22x1_ASAP7_75t_L, 4 AO22x2_ASAP7_75t_L, 1 BUFx8_ASAP7_75t_L, 1 DFFHQNx1_ASAP7_75t_L, 4 INVx1_ASAP7_75t_L, 4 INVx4_ASAP7_75t_L, 4 NAND2x1_ASAP7_75t_L, 4 NAND2x2_ASAP7_75t_L, 4 NOR2x1_ASAP7_75t_L, 4 NOR2x2_ASAP7_75t_L, 1 TIEHIx1_ASAP7_75t_L, 1 TIELOx1_ASAP7_75t_L.
@@ -371,90 +372,90 @@ coordinates (orientation N). The clusters:
      - Lower-left corners, x (um)
      - Lower-left corners, y (um)
    * - spare_00
-     - 205.146 to 209.304
-     - 13.230 to 16.200
+     - 205.038 to 208.764
+     - 12.690 to 15.660
    * - spare_01
      - 14.634 to 17.064
      - 43.200 to 44.550
    * - spare_02
-     - 45.414 to 50.328
-     - 44.010 to 46.440
+     - 45.306 to 51.246
+     - 44.010 to 46.710
    * - spare_03
-     - 77.706 to 82.674
-     - 44.010 to 46.170
+     - 77.760 to 82.512
+     - 44.010 to 46.440
    * - spare_04
-     - 109.080 to 114.534
-     - 44.010 to 45.900
+     - 108.702 to 114.642
+     - 44.010 to 46.170
    * - spare_05
-     - 142.020 to 146.772
-     - 44.010 to 46.980
+     - 141.480 to 147.150
+     - 44.010 to 46.440
    * - spare_06
-     - 173.016 to 179.064
-     - 44.010 to 46.980
+     - 172.206 to 178.470
+     - 44.010 to 47.520
    * - spare_07
-     - 200.610 to 203.850
-     - 41.310 to 45.900
+     - 200.826 to 203.796
+     - 41.580 to 45.360
    * - spare_08
-     - 14.094 to 18.036
-     - 71.280 to 74.250
+     - 14.094 to 17.928
+     - 71.820 to 74.790
    * - spare_09
-     - 46.494 to 49.626
-     - 71.280 to 74.790
+     - 45.738 to 49.410
+     - 72.090 to 74.520
    * - spare_10
-     - 78.300 to 81.216
-     - 71.550 to 74.790
+     - 78.300 to 80.946
+     - 71.820 to 74.790
    * - spare_11
-     - 109.080 to 113.400
-     - 71.820 to 75.330
+     - 109.404 to 113.400
+     - 71.820 to 74.790
    * - spare_12
-     - 141.858 to 145.260
-     - 71.820 to 75.060
-   * - spare_13
-     - 173.178 to 177.174
+     - 141.480 to 145.314
      - 71.820 to 74.520
+   * - spare_13
+     - 173.826 to 176.904
+     - 72.090 to 74.520
    * - spare_14
-     - 201.366 to 203.796
-     - 71.820 to 74.250
+     - 201.258 to 203.796
+     - 71.010 to 74.790
    * - spare_15
-     - 14.634 to 17.820
-     - 100.980 to 102.600
+     - 14.634 to 17.982
+     - 101.250 to 102.600
    * - spare_16
      - 46.494 to 48.924
      - 101.250 to 102.600
    * - spare_17
-     - 77.760 to 82.404
-     - 100.440 to 102.600
-   * - spare_18
-     - 109.620 to 113.562
-     - 100.980 to 102.600
-   * - spare_19
-     - 140.886 to 146.178
+     - 77.220 to 82.458
      - 99.900 to 102.600
+   * - spare_18
+     - 109.620 to 113.508
+     - 100.710 to 102.600
+   * - spare_19
+     - 141.480 to 146.178
+     - 100.440 to 102.600
    * - spare_20
-     - 173.826 to 176.958
-     - 101.520 to 104.220
+     - 173.826 to 177.174
+     - 101.250 to 104.220
    * - spare_21
-     - 201.042 to 203.904
-     - 100.980 to 104.760
+     - 201.366 to 203.904
+     - 101.520 to 104.490
    * - spare_22
-     - 147.474 to 151.038
-     - 130.680 to 133.380
+     - 147.474 to 150.768
+     - 130.950 to 133.650
    * - spare_23
-     - 173.664 to 176.958
-     - 130.950 to 133.380
+     - 173.826 to 176.850
+     - 131.220 to 133.380
    * - spare_24
-     - 205.146 to 209.250
-     - 130.680 to 133.920
+     - 205.254 to 208.764
+     - 130.950 to 134.190
 
 Power
 -----
 
 ======================================================================  ====================
-Power on the workload                                                   run 010 (mW)
+Power on the workload                                                   run 020 (mW)
 ======================================================================  ====================
-block total                                                             73.6
+block total                                                             73.2
 SRAMs, from the macros' Liberty and as given (2.5 and 1.5 mW a macro)   49.0
-standard cells, clock tree included                                     24.6
+standard cells, clock tree included                                     24.2
 ======================================================================  ====================
 
 The total is the sign-off power check in func mode at TT. It runs the testbench's workload on the final
@@ -482,8 +483,8 @@ What was not checked
   current density was checked.
 - No orientation other than N.
 - No antenna check, inside the block or across its boundary, because the kit has no antenna rules.
-- DRC ran on 69 of the die's 345 windows, and 26,030 markers in 17 rules that stock blocks also break were not
-  judged. Nothing was checked against neighbours at the block's edges.
+- DRC ran on 69 of the die's 345 windows in run 020, and 28,713 markers in 17 rules that stock blocks also
+  break were not judged. Nothing was checked against neighbours at the block's edges.
 - LVS traced metal and vias to the cells' pins and extracted no devices, because the kit has no LVS deck.
 - Shift was flushed through every chain in a simulation of the final netlist without delays. The functional
   testbench never toggles scan_clk.

@@ -288,3 +288,13 @@ measures the figure was not reached. Area is the standard-cell and macro area th
      - 0
      - 19,409 (59%) at global route
      - run019_obs_reset_freeze.rst
+   * - 020
+     - commit 212e040; run 019's routed database carried on with the ECO of ee26b3f (shift hold one corner per session), sign-off at f830f94 with its views
+     - sign-off (PASS, release 1.1); one hold buffer on scan_in[7]'s path, 0 router violations after the ECO route
+     - +41.6 (sign-off)
+     - 0.0
+     - +7.7 (sign-off, shift at FF); func +33.4 / +18.0 / +8.0, shift +28.7 / +15.9 / +7.7
+     - 0
+     - 0
+     - 19,409 (59%) at global route
+     - run020_release.rst
