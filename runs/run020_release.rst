@@ -102,6 +102,14 @@ The report excerpts are ``run020_signoff.txt``, ``run020_worst_paths.txt`` and `
 Not run
 -------
 
+Run 021, a clean ``SIGNOFF_ARGS=--record make signoff THREADS=4`` from a fresh clone of f475045, started at
+09:25 and was stopped in detailed route when the session ended. Its synthesis netlist and its floorplan,
+scan, placement, tree and scan-order databases equal run 019's byte for byte. Its repair-stage database
+differs from run 019's in 3 bytes of 37.9 MB, a flag of one instance (g_lane[1].u_lane/u_mac_q/_1335) and
+two bytes near it, and its global-route func database in size by 8 bytes. The repair, shift-hold and
+global-route logs print the same hold-buffer counts, timing lines, SRAM leads, cell counts and rebalance
+lines as run 019's. Whether the difference reaches the routed design was not seen.
+
 No single run has built the release commit from an empty folder without a stop: run 020 joins run 019's
 stages up to detailed route, whose inputs the later commits leave unchanged, to the ECO and later stages of
 ee26b3f. The ECO's func session still sets its port budgets with three corners loaded.

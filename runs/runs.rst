@@ -298,3 +298,13 @@ measures the figure was not reached. Area is the standard-cell and macro area th
      - 0
      - 19,409 (59%) at global route
      - run020_release.rst
+   * - 021
+     - commit 212e040; clean ``make signoff`` of f475045, stopped in detailed route at the end of the session
+     - detailed route (stopped); databases equal to run 019's through the scan-order stage, the same figures as run 019 at repair and global route
+     - +24.0 (global route)
+     - 0.0
+     - func +44.6 / +26.8 / +13.1 (global route)
+     - 0
+     - -
+     - -
+     - run020_release.rst

@@ -88,15 +88,18 @@ Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`),
 reference model and its generated cases, the full RTL at four lanes (frozen at 212e040), the self-checking
 testbench (nine runs), constraints for `func` and `shift`, the flow from synthesis to GDS and hand-off
 views, and the project's checks, each seen to fail on its planted fault in run 020 (`runs/run020_release.rst`).
-CI passed on b4d7344, the RTL and bench of this release (17 minutes at two threads, empty HOME), and on
-fce2d07, after the ECO's mend (15 minutes at four threads, empty HOME). The commits after fce2d07 change
-views, documents and run records only.
+CI passed on b4d7344, the RTL and bench of this release (17 minutes at two threads, empty HOME), on
+fce2d07, after the ECO's mend (15 minutes at four threads, empty HOME), and on f475045, the release's
+documents and records (15 minutes at eight threads, empty HOME).
 
 Open or weak:
 
 - No single `make signoff` has built the release commit from an empty folder without a stop. Run 020 joins
   run 019's stages up to detailed route, which the later commits leave unchanged, to the mended ECO and
-  later stages.
+  later stages. Run 021, a clean `make signoff` of f475045 started late in the session, wrote run 019's
+  databases byte for byte through the scan-order stage, and its repair and global-route stages printed the
+  same figures line for line, though their databases differ in a few bytes (one instance flag at the repair
+  stage). It was stopped at detailed route when the session ended (`runs/run020_release.rst`).
 - The ECO's func session and the global-route sessions set the port budgets with three corners loaded, so
   the register that the budgets count from is chosen at one corner. In run 019 this hid a shift hold miss at
   FF until sign-off, and the ECO's shift sessions now load one corner each. In run 020 no func path is under
