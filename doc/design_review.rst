@@ -95,7 +95,7 @@ First review
        1% per rail from its pins, and the chip's grid takes the other 1%. The feed points model the chip's
        M8 straps, and the integration notes state both shares.
      - the integration notes, which state the feed pitch (21.6 um) and the chip's share (1%); the ir check
-       of run 020, release 1.1's sign-off run, under the 1% limit (VDD 0.83%, VSS 0.71%)
+       of runs 020 and 022 (release 1.1's clean sign-off run), under the 1% limit (VDD 0.83%, VSS 0.71%)
    * - 11
      - The scan mux and a clock gate add about 75 ps at SS to a tree near 300 ps, so insertion reaches about
        375 ps against 350.
@@ -322,7 +322,7 @@ come says so.
        has its own goal in um2.
      - the hold-repair check, which reports the spare area on its own line and judges both goals
        (check_hold_repair_target_fails fails on release 1.0's report): 3.40% and 43.86 um2 of scan shift on
-       run 018, spares 101.3 um2 apart; 3.36% and 45.7 um2 on run 020, release 1.1's sign-off run
+       run 018, spares 101.3 um2 apart; 3.36% and 45.7 um2 on runs 020 and 022, release 1.1's sign-off runs
    * - 31
      - Moving only scan_in and scan_out to a minimum delay of 0 leaves 204 functional inputs and 84 outputs
        at a 2,000 ps minimum in shift, so their hold checks still cannot fail, and the shift SDC handed to
@@ -332,7 +332,8 @@ come says so.
      - the shift constraints and the sign-off configuration's shift port budget (minimum 0), read by
        sign-off in run 018 (sdc passed; shift hold at FF +2.8 ps, on a crossing path, not a port); run 019,
        whose sign-off failed on shift hold at FF at a port (-3.9 ps, scan_in[7]), and run 020, whose ECO
-       repairs shift hold one corner per session (+7.7 ps at FF)
+       repairs shift hold one corner per session (+7.7 ps at FF, repeated by run 022 from an empty build
+       folder)
    * - 32
      - The spare D flops are off the chains with their clocks tied off, while the plan said the reset
        synchronizers' flops were the only ones outside scan. A chain check that allows unscanned flops would

@@ -4,9 +4,10 @@ Zircon-DPD integration notes
 ``zircon_dpd`` is the spur-nulling predistortion engine of one transmit chain, hardened as one flat block with
 16 SRAM macros. You place it four times on the chip, once per chain. The Liberty views, the abstract, the
 constraints of both modes and the spare-cell list are committed in the repository's ``views/`` folder. They
-were written from the final database of run 020, the sign-off run of release 1.1, and every figure on this
-page is read from that run unless it names another. Run 020 passes every check of the sign-off command and
-every target of the block plan. The ports and registers are described in the
+were written from the final database of run 020, and every figure on this page is read from that run unless
+it names another. Run 022, the clean sign-off run of release 1.1, built the same final database byte for byte
+from an empty build folder, so each figure is also run 022's. Both runs pass every check of the sign-off
+command and every target of the block plan. The ports and registers are described in the
 interface document, and the structure behind them in the block plan.
 
 Outline and keep-out
@@ -313,7 +314,8 @@ Hand-off views
 
 Every view comes from run 020's final database and its extraction, written by the views stage
 (``make views``). The three Liberty views, the LEF, the two SDC files and the spare-cell list are committed
-in ``views/`` at commit f830f94, and run 020's sign-off found them equal to the ones that the run built. The
+in ``views/`` at commit f830f94, and the sign-off of runs 020 and 022 found them equal to the ones that each
+run built. The
 GDS, netlist, SPEF and reports are built by ``make views`` into ``build/zircon_dpd/views/`` and handed over
 from there.
 

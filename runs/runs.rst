@@ -308,3 +308,13 @@ measures the figure was not reached. Area is the standard-cell and macro area th
      - -
      - -
      - run020_release.rst
+   * - 022
+     - commit 212e040; clean ``SIGNOFF_ARGS=--record make signoff THREADS=4`` of e8e92f5 from an empty build folder, without a stop
+     - sign-off (PASS, release 1.1); routed database equal to run 019's, ECO and final databases equal to run 020's; one hold buffer on scan_in[7]'s path, 0 router violations
+     - +41.6 (sign-off; +24.0 at global route)
+     - 0.0
+     - +7.7 (sign-off, shift at FF); func +33.4 / +18.0 / +8.0, shift +28.7 / +15.9 / +7.7
+     - 0
+     - 0
+     - 19,409 (59%) at global route
+     - run022_clean_signoff.rst
