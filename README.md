@@ -90,8 +90,9 @@ testbench (nine runs), constraints for `func` and `shift`, the flow from synthes
 views, and the project's checks, each seen to fail on its planted fault in runs 020 and 022
 (`runs/run022_clean_signoff.rst`).
 CI passed on b4d7344, the RTL and bench of this release (17 minutes at two threads, empty HOME), on
-fce2d07, after the ECO's mend (15 minutes at four threads, empty HOME), and on f475045, the release's
-documents and records (15 minutes at eight threads, empty HOME).
+fce2d07, after the ECO's mend (15 minutes at four threads, empty HOME), on f475045, the release's
+documents and records (15 minutes at eight threads, empty HOME), and on d027d4b, run 022's record (12 minutes
+at eight threads, empty HOME).
 
 Open or weak:
 
